@@ -945,8 +945,8 @@ enters on the north edge above channel s, and response slice s leaves on the sou
 a macro. Neighbouring pairs stand back to back 2.052 um apart, which leaves no rows between them. The band is placed on
 a 2.16 um step from the die origin, where the rows (0.27 um from 1.08 um) and the M4 pin tracks (0.048 um) coincide.
 
-The two tag macros are stacked (84 um together, the height of the band), bank 0 below bank 1, as a ninth column east of
-the band. They are in R0, with their pins facing west across a tag channel of 12.096 um. The stream table and the snoop
+The two tag macros are stacked 2.16 um apart, bank 0 below bank 1 and level with the band's bottom edge, as a ninth
+column east of the band. The gap gives the lowest pins of bank 1 room for their M4 wires. They are in R0, with their pins facing west across a tag channel of 12.096 um. The stream table and the snoop
 compare lie east of the tag column, and the write half of the snoop FIFO sits on the east edge. Every macro has a halo
 of 1 um.
 

@@ -77,6 +77,7 @@ foreach name {VDD VSS} {
 # one VDD and one VSS strap of minimum-width wires at each bump column, full core
 # height, cut to every M6 strap of their net. every wire is also a block pin.
 set wire_width 0.032
+set m6_pad 0.027
 foreach {column x_centre} [bumps::columns] {
     foreach name {VDD VSS} {
         foreach track [bumps::strap_tracks $x_centre $name] {
@@ -87,6 +88,11 @@ foreach {column x_centre} [bumps::columns] {
             odb::dbBox_create $pin($name) $m7 {*}$box
             lappend m7_wires($name) [list $k $x]
             foreach strap $m6_straps($name) {
+                # pdngen ends a strap at its last M5 strap, and a cut whose M6 pad
+                # overhangs that end puts a jog into M6 (M6.AUX.3)
+                if {[$strap xMin] > [dbu [expr {$x - $m6_pad}]] || [$strap xMax] < [dbu [expr {$x + $m6_pad}]]} {
+                    continue
+                }
                 add_cuts $wire($name) $k $x [expr {[$strap yMin] / double($dbu)}] [expr {[$strap yMax] / double($dbu)}]
             }
         }
