@@ -157,11 +157,11 @@ if {[llength $data]} {
 }
 verdict data_pairs [expr {[llength $bad] == 0 && $pairs == 4}] [expr {[llength $bad] ? [first $bad] : "4 slice pairs face a channel, in one band west of the centre"}]
 
-# tags east of the data band, pins west; history in the south band
+# tags east of the data band, pins east; history in the south band
 set bad {}
 set tags [expr {[dict exists $macros fakeram_256x64] ? [dict get $macros fakeram_256x64] : {}}]
 foreach inst $tags {
-  if {[$inst getOrient] ni {R0 MX}} { lappend bad "[clean [$inst getName]] is [$inst getOrient], pins not west" }
+  if {[$inst getOrient] ni {MY R180}} { lappend bad "[clean [$inst getName]] is [$inst getOrient], pins not east" }
   if {[llength $data] && [[$inst getBBox] xMin] < $band_east} { lappend bad "[clean [$inst getName]] is not east of the data band" }
 }
 if {[llength $tags] == 2} {
@@ -171,7 +171,7 @@ if {[llength $tags] == 2} {
     lappend bad [format "the tag macros are not stacked in one column (gap %.2f um)" $gap]
   }
 }
-verdict tag_macros [expr {[llength $bad] == 0 && [llength $tags] == 2}] [expr {[llength $bad] ? [first $bad] : "stacked east of the data band, pins west"}]
+verdict tag_macros [expr {[llength $bad] == 0 && [llength $tags] == 2}] [expr {[llength $bad] ? [first $bad] : "stacked east of the data band, pins east"}]
 
 set bad {}
 set history [expr {[dict exists $macros fakeregfile_128x64] ? [dict get $macros fakeregfile_128x64] : {}}]

@@ -109,7 +109,7 @@ switch -- $fault {
     shift [find_macro fakeram_256x128 {bank\D{0,3}1}] 0 [expr {-2 * $dbu}]
   }
   tag_macros {
-    rotate [find_macro fakeram_256x64 .] MY
+    rotate [find_macro fakeram_256x64 .] R0
   }
   history_macro {
     set history [find_macro fakeregfile_128x64 .]

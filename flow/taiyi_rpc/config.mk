@@ -69,8 +69,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 
 # clock tree
 # the tree builder would put the macros on a tree of their own, clocked well ahead of
-# their flops. pre_cts.tcl takes their clock pins off the clock net for the build, and
-# post_cts.tcl hangs each on the nearest ungated leaf of the register tree.
+# their flops. pre_cts.tcl takes their clock pins off the clock net for the build and
+# splits large clock gates into clones, and post_cts.tcl gives each macro a tree
+# buffer fed from the nearest ungated leaf.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # the tree builder gathers clock gates in clusters up to 168 um across by default,

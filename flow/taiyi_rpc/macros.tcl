@@ -67,14 +67,15 @@ for {set slice 0} {$slice < 4} {incr slice} {
 }
 
 # tag column
-# both tag macros face west across the tag channel to the back of slice 3, bank 0 below bank 1.
-# a gap of 2.16 um between them gives the lowest pins of bank 1 room for their M4
-# wires, which met bank 0's blockage when the two abutted.
-set tag_channel 12.096
+# both tag macros are mirrored, pins east towards the hit logic and the stream table,
+# and stand back to back with slice 3, bank 0 below bank 1. with the pins west, the tag
+# check sat in a channel walled in by slice 3 and the tags, and its nets to the stream
+# table crossed the column on M6 alone or went round it. a gap of 2.16 um between the
+# two macros gives the lowest pins of bank 1 room for their M4 wires.
 set tag_gap 2.160
-set tag_x [expr {$x - $back_gap + $tag_channel}]
+set tag_x $x
 foreach inst $tags {
-    put $inst $tag_x [expr {$band_bottom + [name_index $inst bank] * ($tag_height + $tag_gap)}] R0
+    put $inst $tag_x [expr {$band_bottom + [name_index $inst bank] * ($tag_height + $tag_gap)}] MY
 }
 
 # history macro

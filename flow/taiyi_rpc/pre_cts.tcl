@@ -53,11 +53,44 @@ proc centre {sinks} {
     return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# a gate whose enable comes from an input port through a few gates keeps one
+# instance. the port leaves the enable little of the cycle, and clones spread over
+# their registers' box draw that net across the die (17 clones of the completion
+# gate missed setup by 41 ps after the first tree).
+proc from_input_port {net depth} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$depth == 0 || $driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(DFF|SDF|ICG|DLL|DHL)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [from_input_port [$iterm getNet] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set gates [lmap inst [$block getInsts] {expr {[regexp {^ICG} [[$inst getMaster] getName]] ? $inst : [continue]}}]
 set clones 0
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} {
+        continue
+    }
+    if {[from_input_port [[$gate findITerm ENA] getNet] 3]} {
+        utl::info FLW 946 "[$gate getName] keeps one instance, its enable comes from an input port"
         continue
     }
     set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

@@ -97,10 +97,7 @@ estimate_parasitics -placement
 detailed_placement
 global_connect
 
-# horizontal capacity
-# the data macros block M1 to M4 across their band, so every horizontal route over
-# the band takes M6, between its straps and the bars under the bumps. at the
-# platform's 0.25 the router ended with 161 overflows, 135 of them on M6 (usage 13%
-# over the whole layer). M6 is derated by 0.10 and M4 by 0.15 instead.
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.10
+# routing layers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
