@@ -4,8 +4,7 @@ Taiyi-RPC design review
 The plan was reviewed before any design work, with the requirements and the plan as the only inputs. The review worked
 concrete cases through the plan step by step (normal traffic, resets, errors and full queues, area and pin counts,
 timing budgets, the clock and power plans) and kept only the faults that a failing case showed. R1 to R12 are those
-faults, and S1 to S5 come from a second review of the plan, worked in the same way. O1 is a fault of the design as built
-that is still open. Every fix is part of the Taiyi-RPC specification, the Taiyi-RPC interface or the Taiyi-RPC
+faults, and S1 to S5 come from a second review of the plan, worked in the same way. O1 and O2 are faults of the design as built. Every fix is part of the Taiyi-RPC specification, the Taiyi-RPC interface or the Taiyi-RPC
 integration notes. Testbench runs are named by their ``+test`` and ``+part`` arguments, and protocol model runs by the
 names of the ``make model`` checks, whose results stand in the Taiyi-RPC specification, section Protocol models.
 
@@ -174,3 +173,12 @@ names of the ``make model`` checks, whose results stand in the Taiyi-RPC specifi
      - run ``snoop`` with ``+part=wrap`` (a consumer two cycles apart in each direction must keep its stream, hit, and
        leave another stream's lines valid); the one-cycle case
        has no test
+   * - O2
+     - The tag macros faced west, as planned, across a channel between slice 3 and the tag column. The tag check and
+       parts of the stream table were placed in that channel, and their nets could reach the rest of the stream table
+       only over the column on M6 or round it. The first full pass routed 430 nets at two to ten times their length,
+       and setup missed by 2.46 ns at the slow corner.
+     - serious
+     - The tag macros are mirrored, pins east towards the hit logic and the stream table, and stand back to back with
+       slice 3, so the channel is gone.
+     - floorplan check ``tag_macros`` in CI, and the detour count of the next full pass

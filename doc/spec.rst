@@ -181,7 +181,7 @@ Neither macro's contents are trusted after reset. A slot can hit only while its 
 word is used only while its source's history-valid flop is set. Both sets of flops are control state and are cleared by
 the core reset.
 
-The macros have their signal pins on M4 along the west edge in R0 and obstruct M1 to M4. Only a typical timing view
+The macros have their signal pins on M4 along the west edge in R0 (the east edge when mirrored) and obstruct M1 to M4. Only a typical timing view
 exists (218 ps from clock to output), and sign-off derates it by 10%. Read data is valid only in the cycle after the
 read, so it is registered in that cycle. The project models each macro in Verilog with the LEF's pins and a plain
 synchronous write, and does not use the models shipped with the kit.
@@ -939,16 +939,22 @@ um inside the die on every side. It is fixed at RTL freeze.
 The floorplan follows the data flow. The 512-bit completion bus enters from the north and the 512-bit response leaves to
 the south, and over the data macros both would have only M5 to M7. The data macros therefore form a band across the
 middle of the die, 84 um tall and starting at the core's west edge, as four slice pairs. In pair s the bank 0 macro is
-mirrored (MY, pins east) and the bank 1 macro is in R0 (pins west), so their pins face a channel of 12.096 um between
+mirrored (MY, pins east) and the bank 1 macro is in R0 (pins west), so their pins face a channel of 16.2 um between
 them. The channel holds slice s of the completion register, the fill queues and the read register. Completion slice s
 enters on the north edge above channel s, and response slice s leaves on the south edge below it, so neither bus crosses
 a macro. Neighbouring pairs stand back to back 2.052 um apart, which leaves no rows between them. The band is placed on
 a 2.16 um step from the die origin, where the rows (0.27 um from 1.08 um) and the M4 pin tracks (0.048 um) coincide.
 
 The two tag macros are stacked 2.16 um apart, bank 0 below bank 1 and level with the band's bottom edge, as a ninth
-column east of the band. The gap gives the lowest pins of bank 1 room for their M4 wires. They are in R0, with their pins facing west across a tag channel of 12.096 um. The stream table and the snoop
-compare lie east of the tag column, and the write half of the snoop FIFO sits on the east edge. Every macro has a halo
-of 1 um.
+column east of the band. They are mirrored (MY), so their pins face east towards the hit logic and the stream table, and
+they stand back to back with slice 3, 2.052 um from it. The gap between them gives the lowest pins of bank 1 room for
+their M4 wires. The stream table and the snoop compare lie east of the tag column, and the write half of the snoop FIFO
+sits on the east edge. Every macro has a halo of 1 um.
+
+The first full pass had the tag pins facing west across a channel of 12.096 um. The tag check and parts of the stream
+table were placed in that channel, and their nets to the rest of the stream table could cross the tag column only on M6,
+so global routing took 430 nets round the column at two to ten times their length (590 um for one net of 54 um, and
+1.33 ns on it).
 
 The band north of the macros holds the outstanding-read table, the issue logic and the completion intake. The band south
 of them holds the get front end, the hit logic and the response queue. The history macro sits in the south-east corner
@@ -966,13 +972,13 @@ of the core, with its pins facing west towards the get front end.
      - M5
      - ``rsp_data`` (512), ``rsp_valid``, ``rsp_ready``, ``rsp_hdr`` (64), ``get_valid``, ``get_ready``, ``get_data``
        (128)
-     - response slice s under channel s, the response control and header under the tag channel and column, the get link
+     - response slice s under channel s, the response control and header under the tag column, the get link
        east of them
    * - north
      - M5
      - ``cpl_data`` (512), ``cpl_valid``, ``cpl_ready``, ``cpl_err``, ``cpl_tag`` (6), ``hrq_valid``, ``hrq_credit``,
        ``hrq_data`` (96)
-     - completion slice s over channel s, the completion control over the tag channel and column, the read requests east
+     - completion slice s over channel s, the completion control over the tag column, the read requests east
        of them
    * - east
      - M4

@@ -171,3 +171,26 @@ The project's own checks (runs/excerpts/full_01_own_checks.txt):
 
 Every miss stands in signoff/pending with its figure. Not run: the ECO, the hand-off views, and the drc deck on
 the other 520 windows of the die.
+
+Analysis of the routed layout
+-----------------------------
+
+The routed wire of each signal net in 6_final.def was compared with the half perimeter of its pins' box. 430 nets
+were longer than twice their half perimeter plus 40 um, and nearly all of them had pins between x = 160 and 240 um
+and y = 40 and 130 um, in the channel between slice 3 and the tag column and in the channel of slice 3::
+
+   net          routed    half perimeter   wire by layer (um)
+   net14179     589.6 um  53.9 um          M2 72, M3 234, M4 224, M5 54, M6 6
+   net11189     539.8 um  57.1 um          M2 111, M3 285, M4 127, M5 12, M6 4
+   _013611_     528.2 um  48.5 um          M2 86, M3 224, M4 161, M5 53, M6 2
+
+net14179 is the 112 fF net of the worst path. The cells in the tag channel were the tag check's registers and parts
+of the stream table (``u_stream_table.g_entry[22].low_q``, ``u_get_front.g3_line``), and their nets to the rest of
+the stream table could only cross the tag column on M6 or run round it on M3 and M4. The tag macros faced west into
+that channel as planned, away from the logic that reads them. The next pass mirrors them so that their pins face
+east, and places them back to back with slice 3, which removes the channel (design review row O2).
+
+The 21 M6.AUX.3 markers lie on seven VDD M6 straps at x = 298.63 um, three each. pdngen ends those straps at their
+last M5 strap (x = 298.632 um), and the M7 strap wire at x = 298.624 to 298.656 um took V6 cuts there whose M6 pad
+(0.054 um wide) reaches past the strap's end, which bends the M6 shape. The grid script now cuts an M6 strap only
+where it covers the whole pad.
