@@ -27,7 +27,12 @@ set setup [worst max]
 set hold [worst min]
 utl::info FLW 951 [format "routed database: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
-if {$setup < 0 || $hold < 0} {
+# slew and capacitance limits are repaired too, so a routed database with no timing
+# miss but an electrical one still goes through the round
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::info FLW 954 "routed database: $electrical slew and capacitance violations"
+
+if {$setup < 0 || $hold < 0 || $electrical > 0} {
     # cells before the repair
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
@@ -35,8 +40,11 @@ if {$setup < 0 || $hold < 0} {
     }
 
     # repair on the routed parasitics
+    # every failing endpoint is taken here, since no stage repairs after this one
     remove_fillers
     global_route -start_incremental
+    set ::env(TNS_END_PERCENT) 100
+    repair_design_helper
     repair_timing_helper
 
     # only new and resized cells move
