@@ -6,6 +6,7 @@
 # make place     full-size flow through global placement
 # make signoff   every level from a clean checkout to GDS, then sign-off and own checks
 # make handoff   GDS, DEF, netlist, SPEF, SDC, timing models and abstract for integration
+# make formal    equivalence proofs of the mutants that the testbench cannot catch (outside CI)
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
@@ -23,6 +24,7 @@ all: place
 -include mk/verify.mk
 -include mk/signoff.mk
 -include mk/handoff.mk
+-include mk/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*
