@@ -18,21 +18,130 @@ proc extract {name} {
 }
 
 proc worst {delay} {
-    set path [lindex [find_timing_paths -path_delay $delay] 0]
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
     return [expr {$path eq "" ? 0.0 : [sta::time_sta_ui [$path slack]]}]
 }
 
 extract 5_4_eco_before
+utl::info FLW 951 [format "routed database: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    [worst max] [worst min]]
+
+# detoured nets
+# where the detailed router cannot resolve spacing in a crowded channel, it takes some
+# nets far outside their guides, up to ten times their length, and their wire delay then
+# sets the worst paths. such nets lose their wires and are routed again within the
+# global-route guides that the database keeps.
+proc routed_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {$last ne ""} {
+                incr length [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+            }
+            set last [list $x $y]
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        }
+    }
+    return $length
+}
+
+proc pin_spread {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set detoured {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set length [expr {[routed_length [$net getWire]] / double($dbu)}]
+    set spread [expr {[pin_spread $net] / double($dbu)}]
+    if {$length > 2 * $spread + 40} {
+        lappend detoured $net
+    }
+}
+utl::info FLW 955 "[llength $detoured] nets routed longer than twice their pins' half perimeter plus 40 um"
+
+if {[llength $detoured] > 0} {
+    remove_fillers
+    foreach net $detoured {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_detours_drc.rpt -verbose 1
+    set still 0
+    foreach net $detoured {
+        set length [expr {[routed_length [$net getWire]] / double($dbu)}]
+        if {$length > 2 * [pin_spread $net] / double($dbu) + 40} {
+            incr still
+        }
+    }
+    utl::info FLW 956 "$still of them still that long after routing them again"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    extract 5_4_eco_rerouted
+    utl::info FLW 957 [format "after routing them again: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+        [worst max] [worst min]]
+}
+
+# repair
+# an eco repairs misses of an eco's size. a worse miss goes back to the stage that
+# made it, since resizing on routed parasitics does not move wire delay.
 set setup [worst max]
 set hold [worst min]
-utl::info FLW 951 [format "routed database: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+set eco_limit -150.0
+set repair_args {}
+if {$setup < 0 && $setup > $eco_limit} {
+    lappend repair_args -setup
+}
+if {$hold < 0 && $hold > $eco_limit} {
+    lappend repair_args -hold
+}
+if {[llength $repair_args] == 2} {
+    set repair_args {}
+}
+foreach {name slack} [list setup $setup hold $hold] {
+    if {$slack <= $eco_limit} {
+        utl::warn FLW 958 [format "%s slack %.1f ps is beyond an eco, not repaired here" $name $slack]
+    }
+}
+set timing_repair [expr {($setup < 0 && $setup > $eco_limit) || ($hold < 0 && $hold > $eco_limit)}]
 
 # slew and capacitance limits are repaired too, so a routed database with no timing
 # miss but an electrical one still goes through the round
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 954 "routed database: $electrical slew and capacitance violations"
 
-if {$setup < 0 || $hold < 0 || $electrical > 0} {
+if {$timing_repair || $electrical > 0} {
     # cells before the repair
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
@@ -45,7 +154,9 @@ if {$setup < 0 || $hold < 0 || $electrical > 0} {
     global_route -start_incremental
     set ::env(TNS_END_PERCENT) 100
     repair_design_helper
-    repair_timing_helper
+    if {$timing_repair} {
+        repair_timing_helper {*}$repair_args
+    }
 
     # only new and resized cells move
     set locked {}
