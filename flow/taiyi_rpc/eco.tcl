@@ -29,8 +29,7 @@ utl::info FLW 951 [format "routed database: worst setup slack %.1f ps, worst hol
 # detoured nets
 # where the detailed router cannot resolve spacing in a crowded channel, it takes some
 # nets far outside their guides, up to ten times their length, and their wire delay then
-# sets the worst paths. such nets lose their wires and are routed again within the
-# global-route guides that the database keeps.
+# sets the worst paths. they are counted here, since the cure lies in placement.
 proc routed_length {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -92,27 +91,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 955 "[llength $detoured] nets routed longer than twice their pins' half perimeter plus 40 um"
 
-if {[llength $detoured] > 0} {
-    remove_fillers
-    foreach net $detoured {
-        odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_detours_drc.rpt -verbose 1
-    set still 0
-    foreach net $detoured {
-        set length [expr {[routed_length [$net getWire]] / double($dbu)}]
-        if {$length > 2 * [pin_spread $net] / double($dbu) + 40} {
-            incr still
-        }
-    }
-    utl::info FLW 956 "$still of them still that long after routing them again"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    extract 5_4_eco_rerouted
-    utl::info FLW 957 [format "after routing them again: worst setup slack %.1f ps, worst hold slack %.1f ps" \
-        [worst max] [worst min]]
-}
-
 # repair
 # an eco repairs misses of an eco's size. a worse miss goes back to the stage that
 # made it, since resizing on routed parasitics does not move wire delay.
@@ -135,13 +113,18 @@ foreach {name slack} [list setup $setup hold $hold] {
     }
 }
 set timing_repair [expr {($setup < 0 && $setup > $eco_limit) || ($hold < 0 && $hold > $eco_limit)}]
+set beyond [expr {$setup <= $eco_limit || $hold <= $eco_limit}]
 
 # slew and capacitance limits are repaired too, so a routed database with no timing
 # miss but an electrical one still goes through the round
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 utl::info FLW 954 "routed database: $electrical slew and capacitance violations"
 
-if {$timing_repair || $electrical > 0} {
+# a database whose timing is beyond an eco goes on unchanged, since rerouting a
+# repair would only move the misses that decide the next placement
+if {$beyond} {
+    utl::warn FLW 959 "the routed database goes on without repair"
+} elseif {$timing_repair || $electrical > 0} {
     # cells before the repair
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] \
