@@ -42,7 +42,7 @@ PLACE_INPUTS = $(addprefix $(FLOW_TCL)/,place.tcl scan_stitch.tcl scan_netlist.t
 CTS_INPUTS = $(addprefix $(FLOW_TCL)/,pre_cts.tcl post_cts.tcl)
 GRT_INPUTS = $(FLOW_TCL)/pre_global_route.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = $(FLOW_TCL)/eco.tcl
+ECO_INPUTS = $(FLOW_TCL)/eco_extract.tcl $(FLOW_TCL)/eco.tcl
 FINAL_INPUTS = $(FLOW_CONFIG)
 
 # stages are keyed on the content of their inputs, not on dates, because the checkout
@@ -167,6 +167,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/5_1_
 # the eco writes 5_4_eco.odb, which ORFS's finishing steps read as 5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_route.*
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/5_4_eco.odb $@
