@@ -4,9 +4,10 @@ Taiyi-RPC design review
 The plan was reviewed before any design work, with the requirements and the plan as the only inputs. The review worked
 concrete cases through the plan step by step (normal traffic, resets, errors and full queues, area and pin counts,
 timing budgets, the clock and power plans) and kept only the faults that a failing case showed. R1 to R12 are those
-faults, and S1 to S5 come from a second review of the plan, worked in the same way. O1 and O2 are faults of the design as built. Every fix is part of the Taiyi-RPC specification, the Taiyi-RPC interface or the Taiyi-RPC
-integration notes. Testbench runs are named by their ``+test`` and ``+part`` arguments, and protocol model runs by the
-names of the ``make model`` checks, whose results stand in the Taiyi-RPC specification, section Protocol models.
+faults, and S1 to S5 come from a second review of the plan, worked in the same way. O1 and O2 are faults of the design
+as built. Every fix is part of the Taiyi-RPC specification, the Taiyi-RPC interface or the Taiyi-RPC integration
+notes. Testbench runs are named by their ``+test`` and ``+part`` arguments, and protocol model runs by the names of
+the ``make model`` checks, whose results stand in the Taiyi-RPC specification, section Protocol models.
 
 .. list-table::
    :header-rows: 1

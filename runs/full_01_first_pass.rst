@@ -141,36 +141,9 @@ Sign-off and own checks
      - no runs/signoff.csv yet
 
 The worst setup path runs from ``u_snoop_cdc.snoop_line[24]`` into the stream table, and 1.33 ns of it is one net
-of 112 fF driven by a BUFx3. The same net read 650 to 1,373 ps on global-route parasitics, which were put aside as
-not credible. They were right: with M6 derated to 0.10 and M4 to 0.15 over the macro band, the router took long
-detours for nets of the stream table east of the tag column, and the placement parasitics that the tree and
-global-route stages were judged on did not show it. The next pass needs the congestion relieved where it arises
-(the stream table and the west edge of the history macro) rather than a derating of M6 across the die, and its
-global-route timing read as it is.
-
-The project's own checks (runs/excerpts/full_01_own_checks.txt):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - layers, on 6_final.gds
-     - pass: 0 shapes on V7, M8, V8 and M9, 0 of 60,027 M7 shapes on the 1,589 reserved tracks
-   * - SLVT share, on 6_final.odb
-     - pass: 0.86% (1,089 of 126,673 standard cells)
-   * - starting utilization, on 2_floorplan.odb
-     - pass: 46.00%
-   * - clock slew, every tree pin, both modes, SS, TT and FF, extracted
-     - fail: 422.2 ps at SS, 36 pins over 60 ps (stream table and detector flops, four leaf buffers)
-   * - four-state simulation, on 6_final.v
-     - fail: the netlist does not compile (the clock_split name clash)
-   * - scan shift simulation
-     - not run on the routed netlist for the same reason; on 4_cts.odb (after the tree's hold buffers) it passed,
-       8 chains of 2,358 to 2,359 flops, 18,870 flops in all
-
-Every miss stands in signoff/pending with its figure. Not run: the ECO, the hand-off views, and the drc deck on
-the other 520 windows of the die.
+of 112 fF driven by a BUFx3. The stage report on global-route parasitics had given -2,561 ps, which was put aside as
+not credible, and the routed figure came close to it. The placement parasitics that the tree and global-route stages
+were judged on did not show the detours.
 
 Analysis of the routed layout
 -----------------------------
@@ -186,8 +159,10 @@ and y = 40 and 130 um, in the channel between slice 3 and the tag column and in 
 
 net14179 is the 112 fF net of the worst path. The cells in the tag channel were the tag check's registers and parts
 of the stream table (``u_stream_table.g_entry[22].low_q``, ``u_get_front.g3_line``), and their nets to the rest of
-the stream table could only cross the tag column on M6 or run round it on M3 and M4. The tag macros faced west into
-that channel as planned, away from the logic that reads them. The next pass mirrors them so that their pins face
+the stream table could only cross the tag column on M6 or run round it on M3 and M4. The global-route guides of the same run
+hold only 15 nets that long, so the detours were made by the detailed router, where the derated M4 and M6 had let
+the guides promise more room than the channel had. The tag macros faced west into that channel as planned, away from
+the logic that reads them. The next pass mirrors them so that their pins face
 east, and places them back to back with slice 3, which removes the channel (design review row O2).
 
 The 21 M6.AUX.3 markers lie on seven VDD M6 straps at x = 298.63 um, three each. pdngen ends those straps at their

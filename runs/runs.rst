@@ -129,3 +129,47 @@ until a run reaches global and detailed routing.
      - 1 route marker, 21 M6.AUX.3 deck markers
      - 17,479 um2
      - 126,673 cells, 313,773 with fill
+   * - full_02 (record: full_02_second_pass.rst)
+     - RTL ca585cb (frozen), flow 998c48e, tags facing east
+     - global placement
+     - +15.3 ps
+     - 0
+     - +573.8 ps
+     - not judged
+     -
+     -
+     - 15,266 um2
+     - 108,368
+   * - full_02
+     - same
+     - clock tree (4_cts), placement parasitics
+     - +8.8 ps
+     - 0
+     - +491.7 ps
+     - -80.0 ps SS, -69.6 ps FF
+     -
+     -
+     - 17,475 um2
+     - 132,956
+   * - full_02
+     - same
+     - global route (5_1_grt)
+     - not read (global-route parasitics not credible)
+     -
+     -
+     -
+     - 0
+     -
+     - 17,784 um2
+     - 133,943
+   * - full_02
+     - same, ECO 67d79da passed the database on unchanged
+     - detailed route, GDS, signoff run (extracted, SS)
+     - -2175 ps
+     - -1741 ns
+     - not read
+     - -1217 ps SS, -1073 ps FF
+     - 0
+     - 0 route markers, 38,612 deck markers in 4 rules (lost patch shapes)
+     - 17,784 um2
+     - 133,943 cells without fill

@@ -7,88 +7,88 @@ learns strides and allocates up to `NUM_STREAMS` streams (24 in this build), whi
 consumers. Snoops from the host coherence agent (east edge, own clock) retire every stream whose window they overlap.
 The block is one flat level, `taiyi_rpc`, on ASAP7 with a stack cut down to M1-M7, at 850 MHz.
 
-![taiyi_rpc after global route](runs/taiyi_rpc_global_route.png)
+![taiyi_rpc at global placement](runs/taiyi_rpc_full_02_placed.png)
 
-The picture is the design of the first full pass (runs/full_01_first_pass.rst) after the clock tree and global
-route: the eight data macros as four slice pairs around their channels, the two tag macros stacked as a ninth
-column, the history macro in the south-east, and the M7 straps of the eight bump columns.
+The picture is the second full pass (runs/full_02_second_pass.rst) at global placement: the eight data macros as
+four slice pairs around their channels, the two tag macros mirrored as a ninth column with their pins east, the
+history macro in the south-east, and the M7 straps of the eight bump columns. The channel of slice 3, the fourth
+from the west, holds part of the stream table, which is the open fault of this floorplan.
 
 ## Status
 
-The design is **not signed off**. The first full pass (full_01) reached a routed GDS on the RTL of commit 72b45bd
-and the flow of commit 077dd85, without the ECO stage. `signoff run` and the project's own checks were run once on
-that layout, not through `make signoff` from a clean checkout. Their misses stand in signoff/pending.
+The design is **not signed off**. The second full pass (full_02) reached a routed GDS on the frozen RTL (commit
+ca585cb), from a clean checkout of commit 998c48e built stage by stage, with the ECO stage of commit 67d79da, and
+`make signoff SIGNOFF_RECORD=--record` then ran `signoff run` in both modes at every corner and the project's own
+checks on that layout. Its misses stand in signoff/pending, and runs/signoff.csv holds the record. Commit bfddca2
+changes the ECO stage after that run (extraction in a session of its own), and has not been run on the design yet.
 
 RTL freeze is declared at commit ca585cb (the RTL as it stands in rtl/), and coverage is part of CI.
-Later RTL changes need a report, a review row or a failing test as their reason. The RTL changes after the first
-full pass's RTL are recorded in runs/place_04_rtl_timing.rst: the next free tag from a register, copies of the
-snoop line and of the G2 select register, the stride registered at G1, each stream's generation in its own
-register (the sign-off rtl check paired the merged register's bits wrongly), and a get at next-issue that keeps
-its stream (review row O1).
+Later RTL changes need a report, a review row or a failing test as their reason. The RTL changes before the freeze
+are recorded in runs/place_04_rtl_timing.rst.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, CI dry run of commit 509a5b2 |
+| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check on full_02 |
 | fill bytes per cycle, same window | at least 64 | 64 | same run |
-| hit latency, uncontended | at most 7 cycles | 5 | bench run `+test=latency +seed=2`, same CI run |
+| hit latency, uncontended | at most 7 cycles | 5 | bench run `+test=latency +seed=2`, same check |
 | coverage, lines and branches | 90% | 100% of lines, 99.7% of branches (only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check on commit 8a598ab |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | sign-off mutants check on commit 8a598ab |
-| clk_core setup at SS, global placement (stage target -59 ps) | 0 at sign-off | +3.9 ps | place_04, RTL ca585cb |
-| clk_snp setup at SS, global placement (stage target -83 ps) | 0 at sign-off | +573.3 ps | place_04 |
-| clk_core setup at SS after the clock tree | 0 at sign-off | -41.5 ps (11 endpoints), -51.9 ps after global route, placement parasitics | full_01, RTL 72b45bd |
-| hold at SS and FF after global route | 0 at sign-off | clk_core -81.6 ps and -71.9 ps, clk_snp -2.0 ps and -14.4 ps | full_01 |
-| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 422.2 ps at SS, 415.4 ps at TT, 36 pins over at SS, extracted | scripts/check_clock_slew.sh on full_01 |
-| starting utilization | 46% | 46.00% at floorplan (scripts/check_utilization.tcl, taps counted) | full_01 floorplan |
-| placed instances | about 50,000 (plan's estimate) | 109,243 after global placement | place_04 |
-| SLVT share of cells | at most 28% | 0.86% (1,089 of 126,673) | scripts/check_slvt.tcl on full_01 |
-| global route overflow | 0 | 0 on every layer | full_01 |
-| detailed route violations | 0 | 1 (M4 spacing where the two tag macros meet) | full_01 |
-| static IR drop per rail | at most 3% | not measured: the check could not read the full_01 netlist (a build-time estimate gave 2.53% VDD, 1.89% VSS) | `signoff run` on full_01, runs/place_03_east_bump_column.rst |
-| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 60,027 M7 shapes) | scripts/check_layers.py on the GDS of full_01 |
-| setup and hold in both modes at every corner, extracted | met | setup -2.456 ns, hold -0.167 ns at SS (no ECO run) | `signoff run` on full_01 |
-| DRC of the kit's deck | no class beyond a stock block's | 21 markers of M6.AUX.3 (M6 may not bend), 131 of 651 windows | `signoff run` on full_01 |
-| LVS | clean | pass (metal and vias traced to the cells' pins) | `signoff run` on full_01 |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; `make formal` proves one survivor equivalent, and the other at the response port for resets of three edges or more | sign-off mutants check on full_02 |
+| clk_core setup at SS, global placement (stage target -59 ps) | 0 at sign-off | +15.3 ps | full_02 placement |
+| clk_snp setup at SS, global placement (stage target -83 ps) | 0 at sign-off | +573.8 ps | full_02 placement |
+| clk_core setup and hold at SS after the clock tree | 0 at sign-off | setup +8.8 ps, hold -80.0 ps (1,075 endpoints), placement parasitics | full_02 |
+| global route overflow | 0 | 0 on every layer | full_02 |
+| detailed route violations | 0 | 0 | full_02 |
+| setup and hold in both modes at every corner, extracted | met | setup -2.175 ns, hold -1.217 ns at SS (no ECO: beyond an ECO's size) | `signoff run` on full_02 |
+| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 2,143 ps at TT, 52 pins over | `signoff run` on full_02 |
+| starting utilization | 46% | 46.00% at floorplan (scripts/check_utilization.tcl, taps counted) | full_01 floorplan, the same outline and cells |
+| placed instances | about 50,000 (plan's estimate) | 108,368 after global placement | full_02 |
+| SLVT share of cells | at most 28% | 0.7% (945 cells) after the clock tree | full_02 tree stage report |
+| static IR drop per rail | at most 3% | see signoff/pending | `signoff run` on full_02 |
+| DRC of the kit's deck | no class beyond a stock block's | 38,517 V1.M2.EN.2, 46 M3.S.6, 43 M2.S.6, 6 V1.S.3 markers (131 of 651 windows), from patch shapes that the ECO stage lost | `signoff run` on full_02 |
+| LVS | clean | 23 M2 shapes of the database missing from the GDS | `signoff run` on full_02 |
 
-The full_01 netlist names 31 clock buffers and their output nets alike (clock_split_N), so the sign-off checks that
-read the netlist (rtl, equiv, structure, crossings, gatesim, power, ir) and the four-state simulation stopped on it.
-The flow names the nets apart since commit 6da4987. The setup miss comes from long detours of stream-table nets after
-the route derating over the macro band (runs/full_01_first_pass.rst).
+The setup and hold misses come from 433 nets that the detailed router took far outside their global-route guides
+(up to 826 um for a net of 119 um), in the channel of slice 3 and beside the history macro. The stream table,
+which the first pass had let into a channel west of the tag column, spread into the channel of slice 3 once that
+channel was gone (runs/full_02_second_pass.rst). Timing repair on the routed database could not buffer those nets,
+so the ECO stage passed the database on unchanged.
 
-The CI dry run of commit 509a5b2 (the RTL, testbench and CI flow of this state) passed in 41 minutes 48 seconds on a
-machine loaded by the routing run, against an aim of 20 minutes (runs/excerpts/ci_509a5b2_summary.txt). Sign-off's
-logic checks were run once on the placed database of RTL ca585cb with the final netlist's file entry pointed at it:
-rtl 7 of 7 (4 of 59,884 compare points rest on random cycles), equiv 6 of 6, structure and crossings pass. They prove
-the placed netlist only, not a routed one.
+The CI dry run of commit 67d79da passed in 31 minutes on a machine loaded by the sign-off run.
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
-coverage and mutants in CI; the constraints of both modes; the derived M1-M7 platform; the flow through placement, the
-clock tree, global and detailed route and GDS; the CI checks below; the project's own check scripts, each seen to fail
-on a planted fault (scan shift simulation, four-state simulation, SLVT share, utilization, layer checks, clock slew).
+coverage and mutants in CI; formal equivalence of the two mutant survivors (`make formal`); the constraints of both
+modes; the derived M1-M7 platform; the flow through placement, the clock tree, global and detailed route, ECO and
+GDS; one `make signoff` on the routed design in both modes; the CI checks below; the project's own check scripts,
+each seen to fail on a planted fault (scan shift simulation, four-state simulation, SLVT share, utilization, layer
+checks, clock slew); the hand-off views were written once from the full_01 database (a timing model per corner, each
+in a session of its own, and the abstract with the top's M7 tracks open), not from full_02.
 
 Open:
-- The ECO on the routed database (written, never run), one `make signoff` from a clean checkout, and the hand-off
-  views (`make handoff` is written and has not run).
-- The RTL at freeze has not been taken past global placement. The first full pass ran on the RTL of place_03.
-- Setup, slew and clock slew on the routed layout, from nets that the router detoured around the derated M4 and
-  M6 over the macro band, the M6.AUX.3 deck markers, and the one M4 spacing marker at the tag macros.
-- Hold after global route (clk_core -81.6 ps at SS, -71.9 ps at FF) and clock skew of the gated trees (clk_core
-  sinks 340 to 620 ps).
-- The completion valid input drives the enable of the completion register's clock gate directly, and its clones
-  leave the worst setup path after the tree.
+- Placement: the stream table must stay east of the tag column and out of the data channels, so that the detailed
+  router does not detour the nets of the channel of slice 3. Nothing in the flow holds it there yet.
+- Clock skew of the gated trees: clk_core sinks 242 to 603 ps after the tree, 19,396 hold endpoints before repair,
+  and 1,075 left after it at the slow corner, most of them scan inputs between registers of differently delayed
+  gated trees. Stitching each chain within a clock gate's registers first would remove most of them.
+- Clock port skew (143.7 ps against 58.8 ps at SS) and one clock pin at 2,143 ps of slew
+  (`u_stream_table.g_entry[20].limit_q[0]`), whose cause is not known.
+- The ECO stage of commit bfddca2 and the hand-off views on a routed database of the frozen RTL.
 - Review row O1 is only partly fixed: a consumer with one get a cycle still re-allocates its stream at every
   second get, and every 256 re-allocations clear every line-valid flop.
 - The placed instance count is more than twice the plan's estimate, because the stream table's per-stream adders
   and window comparators are larger than planned.
 
 Known weaknesses:
-- Mutant survivors of the last draw: the reset value of `adopt3` inverted, and `u_hit.reset` stuck at 0. Neither is
-  proved equivalent.
-- The sign-off bench check took 48 to 52 s on a loaded machine against the bench's budget of 40 s. The 12 runs take
-  about 2.4 s. The rest is the Verilator build.
+- The testbench cannot catch the mutants `adopt3` reset value inverted and `u_hit.reset` stuck at 0. `make formal`
+  proves the first equivalent by k-induction, and the second equivalent at the response port for resets of three
+  edges or more (the interface asks for 16). With a two-edge reset the second gives a spurious response.
+- The sign-off bench check takes about 80 s on a loaded machine against the bench's budget of 40 s. The 12 runs
+  take about 2.4 s. The rest is the Verilator build.
 - The four-state simulation checks the `rsp_hdr` status field only while `rsp_valid` is high, since the response
   header is a data register without reset.
 - scan_en reaches its 19,309 pins only through a buffer tree that the flow builds with the case analysis lifted.
+- The stage report on global-route parasitics, read in a fresh session, gives wire delays that the guides do not
+  explain (2,594 ps of setup on full_02), and its cause is not known.
 
 ## Tools
 
@@ -109,6 +109,7 @@ into build/ at build time.
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database, and fill, GDS and extraction, each from the database before it |
 | `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI, hours) |
 | `make handoff` | GDS, DEF, netlist, SPEF, SDC, a timing model per corner and the abstract with the top's M7 tracks open |
+| `make formal` | equivalence proofs of the two mutants that the testbench cannot catch (outside CI, about 7 minutes) |
 | `make place-repair` | one round of placement-stage timing repair, for reading placed timing (outside CI) |
 
 ## Layout of the repository
@@ -120,6 +121,7 @@ into build/ at build time.
 | protocol/ | the Murphi models |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/taiyi_rpc/, mk/ | the flow scripts and make fragments |
+| formal/ | the mutant equivalence proofs |
 | scripts/, tests/ | the derived platform, the floorplan check and the own sign-off checks, with the fault scripts that plant a bad input for each |
 | signoff/ | the sign-off configuration, the locked limits, the generated IR source points and the pending list |
 | doc/ | specification, interface, integration notes and design review |
