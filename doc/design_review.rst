@@ -180,6 +180,9 @@ the ``make model`` checks, whose results stand in the Taiyi-RPC specification, s
        only over the column on M6 or round it. The first full pass routed 430 nets at two to ten times their length,
        and setup missed by 2.46 ns at the slow corner.
      - serious
-     - The tag macros are mirrored, pins east towards the hit logic and the stream table, and stand back to back with
-       slice 3, so the channel is gone.
-     - floorplan check ``tag_macros`` in CI, and the detour count of the next full pass
+     - Partly fixed. The tag macros are mirrored, pins east towards the hit logic and the stream table, and stand
+       back to back with slice 3, so the channel is gone. On the second full pass the stream table spread into the
+       channel of slice 3 instead (206 of its registers), and the detailed router again detoured 433 nets there.
+       Keeping the stream table out of the data channels is open.
+     - floorplan check ``tag_macros`` in CI, and the detour count of the ECO stage (433 nets on the second full
+       pass)

@@ -19,7 +19,8 @@ from the west, holds part of the stream table, which is the open fault of this f
 The design is **not signed off**. The second full pass (full_02) reached a routed GDS on the frozen RTL (commit
 ca585cb), from a clean checkout of commit 998c48e built stage by stage, with the ECO stage of commit 67d79da, and
 `make signoff SIGNOFF_RECORD=--record` then ran `signoff run` in both modes at every corner and the project's own
-checks on that layout. Its misses stand in signoff/pending, and runs/signoff.csv holds the record. Commit bfddca2
+checks on that layout (72 minutes; 6 of its 8 steps passed, sign-off and the clock slew check failed,
+runs/excerpts/full_02_own_checks.txt). Its misses stand in signoff/pending, and runs/signoff.csv holds the record. Commit bfddca2
 changes the ECO stage after that run (extraction in a session of its own), and has not been run on the design yet.
 
 RTL freeze is declared at commit ca585cb (the RTL as it stands in rtl/), and coverage is part of CI.
@@ -39,11 +40,13 @@ are recorded in runs/place_04_rtl_timing.rst.
 | global route overflow | 0 | 0 on every layer | full_02 |
 | detailed route violations | 0 | 0 | full_02 |
 | setup and hold in both modes at every corner, extracted | met | setup -2.175 ns, hold -1.217 ns at SS (no ECO: beyond an ECO's size) | `signoff run` on full_02 |
-| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 2,143 ps at TT, 52 pins over | `signoff run` on full_02 |
-| starting utilization | 46% | 46.00% at floorplan (scripts/check_utilization.tcl, taps counted) | full_01 floorplan, the same outline and cells |
+| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 2,143.4 ps at SS, 87 pins over in each mode (sign-off: 2,143 ps at TT) | scripts/check_clock_slew.sh and `signoff run` on full_02 |
+| starting utilization | 46% | 46.45% at floorplan (scripts/check_utilization.tcl, taps counted) | full_02, make signoff |
 | placed instances | about 50,000 (plan's estimate) | 108,368 after global placement | full_02 |
-| SLVT share of cells | at most 28% | 0.7% (945 cells) after the clock tree | full_02 tree stage report |
-| static IR drop per rail | at most 3% | see signoff/pending | `signoff run` on full_02 |
+| SLVT share of cells | at most 28% | 0.75% (945 of 126,643) | scripts/check_slvt.tcl on full_02 |
+| static IR drop per rail | at most 3% | 1.93% VDD, 1.55% VSS, at the history macro | `signoff run` on full_02 |
+| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 59,278 M7 shapes) | scripts/check_layers.py on the GDS of full_02 |
+| scan shift through every chain, four-state control outputs after reset | pass | 19,149 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh on the final netlist of full_02 |
 | DRC of the kit's deck | no class beyond a stock block's | 38,517 V1.M2.EN.2, 46 M3.S.6, 43 M2.S.6, 6 V1.S.3 markers (131 of 651 windows), from patch shapes that the ECO stage lost | `signoff run` on full_02 |
 | LVS | clean | 23 M2 shapes of the database missing from the GDS | `signoff run` on full_02 |
 
@@ -53,7 +56,7 @@ which the first pass had let into a channel west of the tag column, spread into 
 channel was gone (runs/full_02_second_pass.rst). Timing repair on the routed database could not buffer those nets,
 so the ECO stage passed the database on unchanged.
 
-The CI dry run of commit 67d79da passed in 31 minutes on a machine loaded by the sign-off run.
+The CI dry runs of commits 67d79da and bfddca2 passed in 31 and 30 minutes on a machine loaded by the sign-off run.
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
