@@ -6,6 +6,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # parasitics from eco_extract.tcl
+# the repair estimates every net it changes from placement, so that estimate goes in
+# first and the extracted parasitics over it. without it the repair fell back to wire
+# load models (EST-0027), that is, no wire at all, on each net that it changed.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -98,11 +102,16 @@ repair_timing -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 
 # only new and resized cells move
+# a swap to another threshold voltage stays in place with its wires, since the kit's
+# three libraries differ only in their implant layers.
+proc vt_family {master} {
+    return [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)]
-        && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        && [vt_family [lindex $before($name) 0]] eq [vt_family [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -114,9 +123,11 @@ foreach inst $locked {
 
 # wires of every net whose pins changed or moved
 # a cell counts as changed when its master, place or any pin's net differs, so
-# that pin swaps and removed buffers are caught too.
+# that pin swaps and removed buffers are caught too. a cell swapped for another
+# threshold voltage in place keeps its wires.
 set touched {}
 set changed 0
+set vt_only 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] \
@@ -126,6 +137,12 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    if {[info exists before($name)] && [lrange $before($name) 1 2] eq [lrange $now 1 2]
+        && [vt_family [lindex $before($name) 0]] eq [vt_family [lindex $now 0]]} {
+        unset before($name)
+        incr vt_only
+        continue
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             dict set touched [[$iterm getNet] getName] 1
@@ -147,7 +164,7 @@ foreach name [dict keys $touched] {
         incr destroyed
     }
 }
-utl::info FLW 952 "$changed cells new or changed, $destroyed nets to route again"
+utl::info FLW 952 "$changed cells new or changed ($vt_only threshold voltage alone), $destroyed nets to route again"
 
 # test input trees
 # in a trial of this eco the detailed router stopped twice on a scan enable pin of an
