@@ -63,7 +63,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
-export PLACE_DENSITY = 0.62
+# at a target density of 0.62 the cells east of the tag column packed to the target
+# while the west of the die stayed half empty, and global route took 166 short nets
+# of that region round the crowd. at 0.50 it takes 2, for 15% more wire.
+export PLACE_DENSITY = 0.50
 export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 
