@@ -5,11 +5,16 @@ read_sdc $::env(TREE_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# parasitics from eco_extract.tcl
-# the repair estimates every net it changes from placement, so that estimate goes in
-# first and the extracted parasitics over it. without it the repair fell back to wire
-# load models (EST-0027), that is, no wire at all, on each net that it changed.
-estimate_parasitics -placement
+# parasitics
+# the repair estimates each net that it changes from global routes, so the design is
+# global routed again (seconds) and the extracted parasitics of eco_extract.tcl are
+# read over that estimate. with no estimate at all the repair took wire load models
+# (EST-0027), that is, no wire, for every net it changed, and with an estimate from
+# placement the incremental global route stopped on one of them (GRT-0703).
+remove_fillers
+source $::env(FLOW_SCRIPTS)/routing_layers.tcl
+global_route -allow_congestion
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -34,8 +39,6 @@ foreach inst [$block getInsts] {
 # the first cell swap (signal 11 in addDirtyNet). repair_design comes first, since a
 # setup repair that came first stopped on a changed net whose parasitics it could not
 # build from global routes (RSZ-0074).
-remove_fillers
-source $::env(FLOW_SCRIPTS)/routing_layers.tcl
 global_route -start_incremental
 repair_design_helper
 
