@@ -63,10 +63,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
-# at a target density of 0.62 the cells east of the tag column packed to the target
-# while the west of the die stayed half empty, and global route took 166 short nets
-# of that region round the crowd. at 0.50 it takes 2, for 15% more wire.
-export PLACE_DENSITY = 0.50
+# a target density of 0.50 spread the crowd east of the tag column and took global
+# route's detours there from 166 nets to 2, but the detailed router then took 248
+# nets the long way round the south end of the tag column, against 166 at 0.62, and
+# the routed setup slack fell to -1.7 ns. 0.62 stays until that crossing is fixed.
+export PLACE_DENSITY = 0.62
 export SCAN_STITCH_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 
