@@ -186,6 +186,9 @@ the ``make model`` checks, whose results stand in the Taiyi-RPC specification, s
        A soft placement blockage now keeps the global placer out of that channel, and the history macro stands at
        the core's east edge. The fourth full pass routed 104 detoured nets, most of them along the east face of the
        tag column, and missed setup by 427 ps. The fifth routed 166 on the same placement with another tree, and
-       missed setup by 301 ps after one ECO round. That face is still open.
+       missed setup by 301 ps after one ECO round. The sixth placed at a target density of 0.50, which put more
+       cells west of the tag column. Its global route detoured 2 nets, but its detailed route 248, most at the
+       south end of the tag column, and setup missed by 1.7 ns before the ECO, so that placement was not kept.
+       That corner is still open.
      - floorplan checks ``tag_macros``, ``history_macro`` and ``channel_blockage`` in CI, and the detour count of the
-       ECO stage (433 nets on the second full pass, 104 on the fourth, 166 on the fifth)
+       ECO stage (433 nets on the second full pass, 104 on the fourth, 166 on the fifth, 248 on the sixth)

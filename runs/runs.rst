@@ -383,3 +383,58 @@ until a run reaches global and detailed routing.
      - 0 route markers, drc not run
      - 17,865 um2 without fill
      - 123,582 cells without fill
+   * - full_06 (record: full_06_sixth_pass.rst), trial A
+     - target density 0.50 (commit 1cc5d0c)
+     - global placement
+     - -114.7 ps
+     - -8.35 ns
+     - +558.7 ps
+     - not judged
+     -
+     -
+     -
+     -
+   * - full_06, trial A repaired
+     - same
+     - placement repair (ORFS 3_6)
+     - -2.8 ps
+     - -0.01 ns
+     - +558.6 ps
+     - not judged
+     -
+     -
+     -
+     -
+   * - full_06, trial B repaired
+     - target density 0.44
+     - placement repair (ORFS 3_6)
+     - -1.2 ps
+     - -0.004 ns
+     - +554.1 ps
+     - not judged
+     -
+     -
+     -
+     -
+   * - full_06
+     - trial A
+     - clock tree (4_cts), placement parasitics
+     - +9.0 ps
+     - 0
+     - +415.8 ps
+     - -23.8 ps SS, -43.5 ps FF
+     -
+     -
+     - 17,903 um2
+     - 130,964
+   * - full_06
+     - same
+     - global route (5_1_grt), detailed route, extracted
+     - -1,707.9 ps
+     - -1,685 ns
+     - not read
+     - -167.6 ps
+     - 0
+     - 0 route markers, 248 detoured nets
+     -
+     -
