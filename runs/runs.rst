@@ -438,3 +438,25 @@ until a run reaches global and detailed routing.
      - 0 route markers, 248 detoured nets
      -
      -
+   * - full_06
+     - same, ECO stage of commit 1647666 stopped by hand after its repair_design
+     - ECO (not finished)
+     - -461.7 ps (repair estimate)
+     - not read
+     - not read
+     - not read
+     -
+     -
+     -
+     -
+   * - full_07 (record: full_07_eco_on_full_05.rst)
+     - full_05's routed database, ECO stage of commit 1647666
+     - ECO, GDS, signoff run --only slack,electrical (extracted, SS)
+     - -57.3 ps
+     - -0.45 ns
+     - not read
+     - -7.7 ps FF, met at SS
+     - 0
+     - 0 route markers, drc not run
+     - not read
+     - 123,802 cells without fill
