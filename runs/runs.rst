@@ -493,3 +493,14 @@ until a run reaches global and detailed routing.
      - 0 route markers (no route in the fix stage); drc passes (131 of 651 windows)
      - 17,841 um2
      - 123,459 cells without fill
+   * - full_10 (record: full_10_clean_rebuild.rst)
+     - commit 98248ad in a fresh clone with no build folder, every stage rebuilt
+     - make signoff from the derived platform to GDS, signoff run and own checks: SIGNOFF PASS, every own check passed
+     - +10.0 ps (the databases are full_09's, byte for byte)
+     - 0
+     - met (not read apart)
+     - met at every corner, worst +1.6 ps at FF
+     - 0 (5 rounds)
+     - 0 route markers; drc passes (131 of 651 windows)
+     - 17,841 um2
+     - 123,459 cells without fill

@@ -17,19 +17,19 @@ blockage during global placement. runs/taiyi_rpc_full_09_routed.png is the route
 
 ## Status
 
-The block is **signed off by the `signoff` command** on the ninth full pass (full_09,
-runs/full_09_threshold_fix.rst): `make signoff SIGNOFF_RECORD=--record` on commit f50f842 (the flow of ad2e0d5, which
-this README's commit keeps) ended `SIGNOFF PASS taiyi_rpc: 28 passed` in both modes at every corner
-(runs/excerpts/full_09_signoff.txt, runs/signoff.csv), with signoff/pending empty. The project's own checks in the same run passed:
-the scan shift and four-state simulations, the SLVT share, the starting utilization, both layer checks and the clock
-slew at every tree pin in both modes at every corner, so `make signoff` ended with every step passed.
-Its database is full_08's up to the ECO, with the fix stage after it. The fix and finishing stages were built in a
-copy of the build folder with the same stage hashes and copied into build/, so the run rebuilt no stage. A
-`make signoff` from an empty build folder, which rebuilds every stage, was not run. The margins are
-thin: setup +10.0 ps at SS, hold +1.6 ps at FF, port skew 50.2 ps against 58.8 ps, and the slowest clock pin 59.7 ps
-at SS against 60 ps. `signoff run --release` on the same databases (commit b345c0c) ended `SIGNOFF PASS
-taiyi_rpc: 29 passed`, its record check matching the 18 figures of runs/signoff.csv
-(runs/excerpts/full_09_release.txt).
+The block is **signed off by the `signoff` command**, and the committed files rebuild it. On commit 98248ad, in a
+fresh clone with no build folder, `make signoff` rebuilt every stage from the derived platform and synthesis to GDS
+and ended `SIGNOFF PASS taiyi_rpc: 28 passed` in both modes at every corner, with every own check passed and
+signoff/pending empty (full_10, runs/full_10_clean_rebuild.rst, runs/excerpts/full_10_clean_signoff.txt). It took
+3 hours 50 minutes at 8 threads. Its ECO, fix stage and final databases are byte for byte those of the ninth full pass
+(full_09, runs/full_09_threshold_fix.rst), and its record check matched the 18 figures of runs/signoff.csv. The
+lock check could not run in that clone, which has no locked limits beside it, and passed when run alone on the same
+commit. The project's own checks passed in the same run: the scan shift and four-state simulations, the SLVT share,
+the starting utilization, both layer checks and the clock slew at every tree pin in both modes at every corner. The
+margins are thin: setup +10.0 ps at SS, hold +1.6 ps at FF, port skew 50.2 ps against 58.8 ps, and the slowest
+clock pin 59.7 ps at SS against 60 ps. `signoff run --release` on full_09's databases (commit b345c0c) ended
+`SIGNOFF PASS taiyi_rpc: 29 passed`, its record check matching the same 18 figures
+(runs/excerpts/full_09_release.txt). The commits after 98248ad change only documents and run records.
 
 The steps that led there:
 
@@ -68,33 +68,32 @@ are recorded in runs/place_04_rtl_timing.rst.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_09 |
+| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_10 (the same in full_09) |
 | fill bytes per cycle, same window | at least 64 | 64 | same run |
 | hit latency, uncontended | at most 7 cycles | 5 | bench run `+test=latency +seed=2`, same check |
-| coverage, lines and branches | 90% | 100% of lines (698), 99.7% of branches (307 of 308, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_09 |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; `make formal` proves one survivor equivalent, and the other at the response port for resets of three edges or more | sign-off mutants check in `make signoff` on full_09 |
+| coverage, lines and branches | 90% | 100% of lines (698), 99.7% of branches (307 of 308, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_10 (the same in full_09) |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; `make formal` proves one survivor equivalent, and the other at the response port for resets of three edges or more | sign-off mutants check in `make signoff` on full_10 (the same in full_09) |
 | clk_core setup at SS, global placement (stage target -59 ps) | 0 at sign-off | -82.3 ps, 51 endpoints on the issue arbiter (full_03: -11.1 ps) | full_04 placement, the same in full_05 |
 | clk_core setup at SS after one placement-stage repair (stage target -59 ps) | 0 at sign-off | +0.1 ps (10 cells resized, 1 buffer) | `make place-repair` on full_05 (runs/excerpts/full_05_place_repair.txt) |
 | clk_snp setup at SS, global placement (stage target -83 ps) | 0 at sign-off | +578.8 ps | full_04 placement, the same in full_05 |
 | clk_core setup and hold after the clock tree | 0 at sign-off | setup +7.9 ps at SS, hold -54.6 ps at SS (27 endpoints) and -58.9 ps at FF (169), placement parasitics; full_04: -5.1 ps, 140 and 470 endpoints | full_05 (runs/excerpts/full_05_cts.txt) |
 | global route overflow | 0 | 0 on every layer, 1,147,618 um, 5 rounds of congestion repair (full_05 with the tree's double-spacing rule: 56 rounds, 1,198,410 um) | full_08 (runs/excerpts/full_08_tree_route.txt) |
 | detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's route; 45 detoured nets (full_05: 166); the fix stage of full_09 routes nothing | full_08 (runs/excerpts/full_08_tree_route.txt, full_08_eco.txt) |
-| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_08: -11.3 ps on 4 endpoints), hold +1.6 ps at FF and +25.1 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_09 (runs/excerpts/full_09_signoff.txt) |
-| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 317.2 ps against 320 ps at SS) | `make signoff` on full_09 |
-| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 59.7 ps at SS, 58.1 ps at TT, 59.0 ps at FF, at `u_ort.g_entry[30].word[17]/CLK`, in both modes (full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_09; sign-off's clocks check: 58.1 ps at TT |
-| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.2 ps on clk_core and 29.2 ps on clk_snp at SS in func (full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_09 |
-| starting utilization | 46% | 46.44% at floorplan (scripts/check_utilization.tcl, taps counted) | `make signoff` on full_09 |
+| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_08: -11.3 ps on 4 endpoints), hold +1.6 ps at FF and +25.1 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_10 (runs/excerpts/full_10_clean_signoff.txt; the same in full_09) |
+| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 317.2 ps against 320 ps at SS) | `make signoff` on full_10 (the same in full_09) |
+| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 59.7 ps at SS, 58.1 ps at TT, 59.0 ps at FF, at `u_ort.g_entry[30].word[17]/CLK`, in both modes (full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_10 (the same in full_09); sign-off's clocks check: 58.1 ps at TT |
+| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.2 ps on clk_core and 29.2 ps on clk_snp at SS in func (full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_10 (the same in full_09) |
+| starting utilization | 46% | 46.44% at floorplan (scripts/check_utilization.tcl, taps counted) | `make signoff` on full_10 (the same in full_09) |
 | placed instances | about 50,000 (plan's estimate) | 107,935 after global placement | full_04 |
-| SLVT share of cells | at most 28% | 0.92% (1,140 of 123,459) | scripts/check_slvt.tcl in `make signoff` on full_09 |
-| static IR drop per rail | at most 3% | 1.95% VDD, 1.58% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_09 |
-| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,570 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_09 |
-| scan shift through every chain, four-state control outputs after reset | pass | 19,149 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_09 |
-| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 49,963 markers in 15 rules that stock blocks break too, not judged) | `make signoff` on full_09 |
-| LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_09 |
+| SLVT share of cells | at most 28% | 0.92% (1,140 of 123,459) | scripts/check_slvt.tcl in `make signoff` on full_10 (the same in full_09) |
+| static IR drop per rail | at most 3% | 1.95% VDD, 1.58% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_10 (the same in full_09) |
+| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,570 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_10 (the same in full_09) |
+| scan shift through every chain, four-state control outputs after reset | pass | 19,149 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_10 (the same in full_09) |
+| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 49,963 markers in 15 rules that stock blocks break too, not judged) | `make signoff` on full_10 (the same in full_09) |
+| LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_10 (the same in full_09) |
 
-The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes and on b345c0c
-in 44 minutes (CI_RC=0, both beside a sign-off run). The commits after b345c0c change only documents and run
-records.
+The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes, on b345c0c in
+44 minutes and on 98248ad in 31 minutes (CI_RC=0, each beside a sign-off run).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
@@ -102,15 +101,16 @@ coverage and mutants in CI; formal equivalence of the two mutant survivors (`mak
 modes; the derived M1-M7 platform; the flow through placement, the clock tree, global and detailed route, ECO, the
 fix stage and GDS; the CI checks below; the project's own check scripts,
 each seen to fail on a planted fault (scan shift simulation, four-state simulation, SLVT share, utilization, layer
-checks, clock slew, floorplan check); sign-off, `SIGNOFF PASS` on full_09 with every own check passing; the
-hand-off views (`make handoff`), written from full_09's routed database on the frozen RTL: GDS, DEF, netlist,
+checks, clock slew, floorplan check); sign-off, `SIGNOFF PASS` with every own check passing in a `make signoff`
+from an empty build folder (full_10); the hand-off views (`make handoff`), written from full_09's routed database,
+which full_10 rebuilt byte for byte, on the frozen RTL: GDS, DEF, netlist,
 SPEF, SDC, a timing model per corner, each in a session of its own, and the abstract with the top's M7 tracks open.
 
 Open:
-- The margins of full_09 are thin (setup +10.0 ps, hold +1.6 ps at FF, the slowest clock pin 0.3 ps under its
+- The margins of full_09 and full_10 are thin (setup +10.0 ps, hold +1.6 ps at FF, the slowest clock pin 0.3 ps under its
   limit). The leaf nets of the outstanding-read table in the north band run about 100 um on M2 and M3, so their far
   pins stay wire-limited until the tree is built again with shorter leaves there.
-- Routing: 45 nets of full_08's routed database are still detoured (FLW-0955), and full_09 keeps its wires.
+- Routing: 45 nets of full_08's routed database are still detoured (FLW-0955), and full_09 and full_10 keep its wires.
 - Clock skew of the gated trees: clk_core sinks 263 to 666 ps after the tree (full_05 and full_08 build the same
   tree). The hold repair of the tree stage left 16,681 HB delay cells on full_05.
 - The ECO's detailed route stops on pins of untouched flops without an access point (DRT-1231), so it routes every
@@ -154,7 +154,7 @@ into build/ at build time.
 | `make model` | the Murphi protocol models (outside CI), about 12 minutes on 4 threads |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitch |
 | `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database, the threshold-voltage swaps on the ECO's database, and fill, GDS and extraction, each from the database before it |
-| `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI, hours) |
+| `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI, 3 hours 50 minutes from an empty build folder on full_10) |
 | `make handoff` | GDS, DEF, netlist, SPEF, SDC, a timing model per corner and the abstract with the top's M7 tracks open |
 | `make formal` | equivalence proofs of the two mutants that the testbench cannot catch (outside CI, about 7 minutes) |
 | `make place-repair` | one round of placement-stage timing repair, for reading placed timing (outside CI) |
