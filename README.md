@@ -93,7 +93,8 @@ are recorded in runs/place_04_rtl_timing.rst.
 | LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_10 (the same in full_09) |
 
 The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes, on b345c0c in
-44 minutes and on 98248ad in 31 minutes (CI_RC=0, each beside a sign-off run).
+44 minutes, on 98248ad in 31 minutes and on 893179e in 34 minutes (CI_RC=0, each beside a sign-off or flow
+run).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
