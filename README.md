@@ -117,6 +117,9 @@ Open:
 - The ECO's detailed route stops on pins of untouched flops without an access point (DRT-1231), so it routes every
   scan input and test input net again. A router run on a few changed nets in the fix stage's first version stopped
   on the same error and left 198 violations. The cause was not found, and the fix stage routes nothing.
+- The ECO's answer to DRT-1231, routing again every net of the cell with the pin that has no access point, has not
+  been seen to converge. On a trial database built from changed RTL outside the repository it fired once, and the
+  detailed router then stayed at 26,234 violations for 60 iterations. full_09 and full_10 never reach it.
 - Review row O1 is only partly fixed: a consumer with one get a cycle still re-allocates its stream at every
   second get, and every 256 re-allocations clear every line-valid flop.
 - The placed instance count is more than twice the plan's estimate, because the stream table's per-stream adders
