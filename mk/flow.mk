@@ -42,7 +42,7 @@ PLACE_INPUTS = $(addprefix $(FLOW_TCL)/,place.tcl scan_stitch.tcl scan_netlist.t
 CTS_INPUTS = $(addprefix $(FLOW_TCL)/,pre_cts.tcl post_cts.tcl clock_split.tcl)
 GRT_INPUTS = $(FLOW_TCL)/pre_global_route.tcl $(FLOW_TCL)/clock_split.tcl $(FLOW_TCL)/routing_layers.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco.tcl detours.tcl routing_layers.tcl)
+ECO_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco.tcl eco_route.tcl detours.tcl routing_layers.tcl)
 FIX_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco_fix.tcl detours.tcl)
 FINAL_INPUTS = $(FLOW_CONFIG)
 
@@ -168,15 +168,21 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/5_1_
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell
 
-# the eco repairs on the extracted parasitics of the routed database and writes
-# 5_4_eco.odb. a second round of the same repair on its database stopped on nets whose
-# fresh global route misses a pin (RSZ-0074), so the stage after it estimates no net.
+# the eco repairs on the extracted parasitics of the routed database, and its detailed
+# route writes 5_4_eco.odb. the route is run again, up to three times, when it stops on
+# a pin without access point. a second round of the same repair on its database stopped
+# on nets whose fresh global route misses a pin (RSZ-0074), so the stage after it
+# estimates no net.
 ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract $(ECO_ROUND)
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_ROUND)
+	for attempt in 1 2 3 4; do \
+	    $(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt $(ECO_ROUND) && break; \
+	    test $$attempt -lt 4 && test -f $(FLOW_RESULTS)/5_4_eco_retry || exit 1; \
+	done
 
 # the fix stage times the eco's routed database on its extracted parasitics and swaps
 # cells for their twins of another threshold voltage, which moves no cell and no wire:

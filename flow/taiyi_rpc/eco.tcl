@@ -272,51 +272,10 @@ utl::info FLW 959 "$links scan input nets to route again"
 # the incremental route stopped on congestion (GRT-0116) on the eighth pass. it is let
 # finish with congestion, as the fresh route is, and the detailed router resolves it.
 global_route -end_incremental -allow_congestion
-
-# a pin that the router still finds without access point stops it (DRT-1231). the wires
-# of that pin's cell are then taken away and the route is run again, up to three times.
-set retried {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_NAME)_drc.rpt -verbose 1} result]} {
-        break
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $result]} {
-        utl::error FLW 960 "detailed route of the eco failed: $result"
-    }
-    after 2000
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set destroyed 0
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        if {[dict exists $retried $pin]} {
-            continue
-        }
-        dict set retried $pin 1
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set cell_nets 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cell_nets
-            }
-        }
-        incr destroyed $cell_nets
-        utl::warn FLW 961 "$pin has no access point, the wires of its cell's $cell_nets nets are routed again"
-    }
-    if {$destroyed == 0} {
-        utl::error FLW 962 "detailed route of the eco failed on a pin whose nets have no wire left"
-    }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 utl::info FLW 953 [format "after the eco, repair parasitics: worst setup slack %.1f ps, worst hold slack %.1f ps" \
     [worst max] [worst min]]
 
-write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
+# the database keeps the global routes as guides, and eco_route.tcl routes it in a
+# process of its own
+write_db $::env(RESULTS_DIR)/$::env(ECO_NAME)_unrouted.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc
