@@ -190,7 +190,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcel
 # earliest port registers to the regular one, and cells on the paths below the setup
 # target to faster ones.
 ECO_FIX = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_5_fix \
-	ECO_FIX_CLOCK_SLEW=58 ECO_FIX_PORT_MARGIN=8 ECO_FIX_SETUP_TARGET=10 ECO_FIX_HOLD_FLOOR=0 ECO_FIX_STEPS=60
+	ECO_FIX_CLOCK_SLEW=58 ECO_FIX_PORT_MARGIN=8 ECO_FIX_SETUP_TARGET=10 ECO_FIX_HOLD_FLOOR=0 ECO_FIX_HOLD_TARGET=6 \
+	ECO_FIX_STEPS=60
 
 $(FLOW_RESULTS)/5_5_fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_RESULTS)/5_4_eco.odb
 	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*

@@ -312,5 +312,90 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
 utl::info FLW 979 [format "setup: %d cells changed, %d endpoints left below %.1f ps, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     $sized [llength $stuck] $target [worst max] [worst min]]
 
+# hold by threshold voltage
+# hold inside a block reads 4 to 6 ps worse in flat timing at the top than in the block
+# alone (the notes of the sign-off command, closing), so hold is brought up to a
+# target by the same kind of swap. the worst endpoint under the target is taken one at
+# a time, and each data cell on its path is tried at the slower threshold voltages.
+# the change that gains most stays, if it keeps every setup slack at the setup target
+# or at the worst before, whichever is lower.
+proc slower {master} {
+    regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
+    set names {}
+    foreach other [lrange {SL L R} [expr {[lsearch {SL L R} $vt] + 1}] end] {
+        if {[get_lib_cells -quiet */[twin $master $other]] ne ""} {
+            lappend names [twin $master $other]
+        }
+    }
+    return $names
+}
+
+proc endpoint_hold {pin} {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    return [expr {$path eq "" ? 1e9 : [sta::time_sta_ui [$path slack]]}]
+}
+
+set hold_target $::env(ECO_FIX_HOLD_TARGET)
+set setup_floor [expr {min([worst max], $target)}]
+set slowed 0
+set stuck {}
+for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 -slack_max $hold_target] {
+        if {[get_full_name [$candidate pin]] ni $stuck} {
+            set path $candidate
+            break
+        }
+    }
+    if {$path eq ""} {
+        break
+    }
+    set endpoint [$path pin]
+    set now [sta::time_sta_ui [$path slack]]
+
+    # the data path starts at the launching register or macro. the clock tree before
+    # it is left alone, since it also clocks the capturing side of other paths.
+    set cells {}
+    foreach pin [[$path path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+            continue
+        }
+        set inst [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $inst] getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+            set cells {}
+        }
+        lappend cells $inst
+    }
+
+    set best ""
+    set best_slack $now
+    foreach inst $cells {
+        set master [get_property $inst ref_name]
+        if {[regexp {^(ICG|TIE)} $master] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            continue
+        }
+        foreach name [slower $master] {
+            replace_cell $inst $name
+            set slack [endpoint_hold $endpoint]
+            if {$slack > $best_slack + 0.1 && [worst max] >= $setup_floor - 0.05} {
+                set best [list $inst $name]
+                set best_slack $slack
+            }
+            replace_cell $inst $master
+        }
+    }
+    if {$best eq ""} {
+        lappend stuck [get_full_name $endpoint]
+        continue
+    }
+    replace_cell {*}$best
+    incr slowed
+    utl::info FLW 980 [format "%s: hold %.1f to %.1f ps, %s as %s" [get_full_name $endpoint] $now $best_slack \
+        [get_full_name [lindex $best 0]] [lindex $best 1]]
+}
+utl::info FLW 981 [format "hold: %d cells changed, %d endpoints left below %.1f ps, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+    $slowed [llength $stuck] $hold_target [worst max] [worst min]]
+
 write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc
