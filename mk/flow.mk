@@ -187,8 +187,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcel
 # the fix stage times the eco's routed database on its extracted parasitics and swaps
 # cells for their twins of another threshold voltage, which moves no cell and no wire:
 # tree drivers with a slow pin to the super-low one, the clock buffer over the
-# earliest port registers to the regular one, and cells on the paths below the setup
-# target to faster ones.
+# earliest port registers to the regular one, cells on the paths below the setup
+# target to faster ones, and cells on the paths below the hold target to slower ones.
 ECO_FIX = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_5_fix \
 	ECO_FIX_CLOCK_SLEW=58 ECO_FIX_PORT_MARGIN=8 ECO_FIX_SETUP_TARGET=10 ECO_FIX_HOLD_FLOOR=0 ECO_FIX_HOLD_TARGET=6 \
 	ECO_FIX_STEPS=60

@@ -504,3 +504,25 @@ until a run reaches global and detailed routing.
      - 0 route markers; drc passes (131 of 651 windows)
      - 17,841 um2
      - 123,459 cells without fill
+   * - full_11 (record: full_11_jump_rule_trial.rst)
+     - the stream jump of review row O1, in a clone outside the repository, every stage rebuilt
+     - GDS; signoff run of slack, clocks and electrical only: SIGNOFF FAIL
+     - -9.0 ps (-53.3 ps before the fix stage, -135.3 ps before the ECO)
+     - -0.03 ns
+     - not read
+     - -4.1 ps at FF
+     - 0 (1,179,580 um)
+     - 0 route markers after the ECO's second route attempt; drc not run
+     - 17,945 um2
+     - 124,621 cells without fill
+   * - full_12 (record: full_12_eco_route_hold.rst)
+     - commit ad7671f on full_10's routed database: ECO route in a process of its own, hold target in the fix stage
+     - ECO, fix stage, GDS, make signoff: SIGNOFF PASS, every own check passed
+     - +10.0 ps (-11.3 ps before the fix stage)
+     - 0
+     - met (not read apart)
+     - met at every corner, worst +6.75 ps at FF (full_10: +1.6 ps)
+     - 0 (full_10's global route)
+     - 0 route markers; drc passes (131 of 651 windows)
+     - 17,841 um2
+     - 123,459 cells without fill

@@ -7,10 +7,10 @@ taiyi_rpc,core_area_um2,60680.2
 taiyi_rpc,die_area_um2,61771.8
 taiyi_rpc,excepted_endpoints,848
 taiyi_rpc,exceptions,16
-taiyi_rpc,hold_slack_ns,0.001592
+taiyi_rpc,hold_slack_ns,0.00675
 taiyi_rpc,max_delays_ns,1.176
 taiyi_rpc,period_ns,1.176
-taiyi_rpc,power_mw,68.5223
+taiyi_rpc,power_mw,68.5222
 taiyi_rpc,setup_slack_ns,0.010009
 taiyi_rpc,synth_cells,103495
 taiyi_rpc,timed_endpoints,81248

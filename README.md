@@ -17,19 +17,27 @@ blockage during global placement. runs/taiyi_rpc_full_09_routed.png is the route
 
 ## Status
 
-The block is **signed off by the `signoff` command**, and the committed files rebuild it. On commit 98248ad, in a
-fresh clone with no build folder, `make signoff` rebuilt every stage from the derived platform and synthesis to GDS
-and ended `SIGNOFF PASS taiyi_rpc: 28 passed` in both modes at every corner, with every own check passed and
-signoff/pending empty (full_10, runs/full_10_clean_rebuild.rst, runs/excerpts/full_10_clean_signoff.txt). It took
-3 hours 50 minutes at 8 threads. Its ECO, fix stage and final databases are byte for byte those of the ninth full pass
-(full_09, runs/full_09_threshold_fix.rst), and its record check matched the 18 figures of runs/signoff.csv. The
-lock check could not run in that clone, which has no locked limits beside it, and passed when run alone on the same
-commit. The project's own checks passed in the same run: the scan shift and four-state simulations, the SLVT share,
-the starting utilization, both layer checks and the clock slew at every tree pin in both modes at every corner. The
-margins are thin: setup +10.0 ps at SS, hold +1.6 ps at FF, port skew 50.2 ps against 58.8 ps, and the slowest
-clock pin 59.7 ps at SS against 60 ps. `signoff run --release` on full_09's databases (commit b345c0c) ended
-`SIGNOFF PASS taiyi_rpc: 29 passed`, its record check matching the same 18 figures
-(runs/excerpts/full_09_release.txt). The commits after 98248ad change only documents and run records.
+The block is **signed off by the `signoff` command**, and the committed files rebuild it. On commit ad7671f
+`make signoff` rebuilt the ECO, fix and finishing stages on full_10's routed database and ended
+`SIGNOFF PASS taiyi_rpc: 28 passed` in both modes at every corner, with every own check passed and signoff/pending
+empty (full_12, runs/full_12_eco_route_hold.rst, runs/excerpts/full_12_signoff.txt). The lock check ran in the same
+run and passed, and the run renewed runs/signoff.csv. full_12 differs from full_10 in two flow changes. The ECO's
+detailed route runs in a process of its own and is run again after a stop on a pin without an access point. On
+full_10's database it did not stop and wrote full_10's ECO database byte for byte. The fix stage now also brings
+hold up to 6 ps by swapping two launching flops to RVT, so hold at FF went from +1.6 ps to +6.75 ps. The stages
+before the ECO are full_10's: on commit 98248ad, in a fresh clone with no build folder, `make signoff` rebuilt every
+stage from the derived platform and synthesis to GDS and ended `SIGNOFF PASS taiyi_rpc: 28 passed`, with every own
+check passed (full_10, runs/full_10_clean_rebuild.rst), and the commits since change no input of those stages. The
+project's own checks passed in full_12: the scan shift and four-state simulations, the SLVT share, the starting
+utilization, both layer checks and the clock slew at every tree pin in both modes at every corner. The margins
+other than hold are still thin: setup +10.0 ps at SS, port skew 50.2 ps against 58.8 ps, and the slowest clock pin
+59.7 ps at SS against 60 ps. `signoff run --release` on full_09's databases (commit b345c0c) ended
+`SIGNOFF PASS taiyi_rpc: 29 passed` (runs/excerpts/full_09_release.txt). It has not been run on full_12. The
+commits after ad7671f change only documents, run records, runs/signoff.csv and a comment in mk/flow.mk.
+
+A trial of the stream jump that would close review row O1 (full_11, runs/full_11_jump_rule_trial.rst) passed the
+models, the bench and the formal checks in a clone, but its layout missed setup by 9.0 ps, hold by 4.1 ps at FF,
+data slew, port skew and clock slew, so its RTL is not in the repository.
 
 The steps that led there:
 
@@ -68,33 +76,33 @@ are recorded in runs/place_04_rtl_timing.rst.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_10 (the same in full_09) |
+| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_12 (the same in full_10) |
 | fill bytes per cycle, same window | at least 64 | 64 | same run |
 | hit latency, uncontended | at most 7 cycles | 5 | bench run `+test=latency +seed=2`, same check |
-| coverage, lines and branches | 90% | 100% of lines (698), 99.7% of branches (307 of 308, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_10 (the same in full_09) |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; `make formal` proves one survivor equivalent, and the other at the response port for resets of three edges or more | sign-off mutants check in `make signoff` on full_10 (the same in full_09) |
+| coverage, lines and branches | 90% | 100% of lines (698), 99.7% of branches (307 of 308, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_12 (the same in full_10) |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; `make formal` proves one survivor equivalent, and the other at the response port for resets of three edges or more | sign-off mutants check in `make signoff` on full_12 (the same in full_10) |
 | clk_core setup at SS, global placement (stage target -59 ps) | 0 at sign-off | -82.3 ps, 51 endpoints on the issue arbiter (full_03: -11.1 ps) | full_04 placement, the same in full_05 |
 | clk_core setup at SS after one placement-stage repair (stage target -59 ps) | 0 at sign-off | +0.1 ps (10 cells resized, 1 buffer) | `make place-repair` on full_05 (runs/excerpts/full_05_place_repair.txt) |
 | clk_snp setup at SS, global placement (stage target -83 ps) | 0 at sign-off | +578.8 ps | full_04 placement, the same in full_05 |
 | clk_core setup and hold after the clock tree | 0 at sign-off | setup +7.9 ps at SS, hold -54.6 ps at SS (27 endpoints) and -58.9 ps at FF (169), placement parasitics; full_04: -5.1 ps, 140 and 470 endpoints | full_05 (runs/excerpts/full_05_cts.txt) |
 | global route overflow | 0 | 0 on every layer, 1,147,618 um, 5 rounds of congestion repair (full_05 with the tree's double-spacing rule: 56 rounds, 1,198,410 um) | full_08 (runs/excerpts/full_08_tree_route.txt) |
-| detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's route; 45 detoured nets (full_05: 166); the fix stage of full_09 routes nothing | full_08 (runs/excerpts/full_08_tree_route.txt, full_08_eco.txt) |
-| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_08: -11.3 ps on 4 endpoints), hold +1.6 ps at FF and +25.1 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_10 (runs/excerpts/full_10_clean_signoff.txt; the same in full_09) |
-| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 317.2 ps against 320 ps at SS) | `make signoff` on full_10 (the same in full_09) |
-| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 59.7 ps at SS, 58.1 ps at TT, 59.0 ps at FF, at `u_ort.g_entry[30].word[17]/CLK`, in both modes (full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_10 (the same in full_09); sign-off's clocks check: 58.1 ps at TT |
-| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.2 ps on clk_core and 29.2 ps on clk_snp at SS in func (full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_10 (the same in full_09) |
-| starting utilization | 46% | 46.44% at floorplan (scripts/check_utilization.tcl, taps counted) | `make signoff` on full_10 (the same in full_09) |
+| detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's route; 45 detoured nets (full_05: 166); the fix stage routes nothing | full_08 (runs/excerpts/full_08_tree_route.txt, full_08_eco.txt) |
+| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_08: -11.3 ps on 4 endpoints), hold +6.75 ps at FF (full_10: +1.6 ps) and +25.1 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_12 (runs/excerpts/full_12_signoff.txt) |
+| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 317.2 ps against 320 ps at SS) | `make signoff` on full_12 (the same in full_10) |
+| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 59.7 ps at SS, 58.1 ps at TT, 59.0 ps at FF, at `u_ort.g_entry[30].word[17]/CLK`, in both modes (full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_12 (the same in full_10); sign-off's clocks check: 58.1 ps at TT |
+| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.2 ps on clk_core and 29.2 ps on clk_snp at SS in func (full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_12 (the same in full_10) |
+| starting utilization | 46% | 46.44% at floorplan (scripts/check_utilization.tcl, taps counted) | `make signoff` on full_12 (the same in full_10) |
 | placed instances | about 50,000 (plan's estimate) | 107,935 after global placement | full_04 |
-| SLVT share of cells | at most 28% | 0.92% (1,140 of 123,459) | scripts/check_slvt.tcl in `make signoff` on full_10 (the same in full_09) |
-| static IR drop per rail | at most 3% | 1.95% VDD, 1.58% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_10 (the same in full_09) |
-| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,570 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_10 (the same in full_09) |
-| scan shift through every chain, four-state control outputs after reset | pass | 19,149 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_10 (the same in full_09) |
-| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 49,963 markers in 15 rules that stock blocks break too, not judged) | `make signoff` on full_10 (the same in full_09) |
-| LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_10 (the same in full_09) |
+| SLVT share of cells | at most 28% | 0.92% (1,140 of 123,459) | scripts/check_slvt.tcl in `make signoff` on full_12 (the same in full_10) |
+| static IR drop per rail | at most 3% | 1.95% VDD, 1.58% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_12 (the same in full_10) |
+| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,570 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_12 (the same in full_10) |
+| scan shift through every chain, four-state control outputs after reset | pass | 19,149 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_12 (the same in full_10) |
+| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 49,963 markers in 15 rules that stock blocks break too, not judged) | `make signoff` on full_12 (the same in full_10) |
+| LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_12 (the same in full_10) |
 
 The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes, on b345c0c in
-44 minutes, on 98248ad in 31 minutes and on 893179e in 34 minutes (CI_RC=0, each beside a sign-off or flow
-run).
+44 minutes, on 98248ad in 31 minutes, on 893179e in 34 minutes and on 14eb7b1 in 37 minutes (each beside a
+sign-off or flow run, with no failed step).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
@@ -103,25 +111,29 @@ modes; the derived M1-M7 platform; the flow through placement, the clock tree, g
 fix stage and GDS; the CI checks below; the project's own check scripts,
 each seen to fail on a planted fault (scan shift simulation, four-state simulation, SLVT share, utilization, layer
 checks, clock slew, floorplan check); sign-off, `SIGNOFF PASS` with every own check passing in a `make signoff`
-from an empty build folder (full_10); the hand-off views (`make handoff`), written from full_09's routed database,
-which full_10 rebuilt byte for byte, on the frozen RTL: GDS, DEF, netlist,
+from an empty build folder (full_10) and again on the ECO and later stages of full_12; the hand-off views
+(`make handoff`), written from full_12's final database on the frozen RTL: GDS, DEF, netlist,
 SPEF, SDC, a timing model per corner, each in a session of its own, and the abstract with the top's M7 tracks open.
 
 Open:
-- The margins of full_09 and full_10 are thin (setup +10.0 ps, hold +1.6 ps at FF, the slowest clock pin 0.3 ps under its
-  limit). The leaf nets of the outstanding-read table in the north band run about 100 um on M2 and M3, so their far
-  pins stay wire-limited until the tree is built again with shorter leaves there.
-- Routing: 45 nets of full_08's routed database are still detoured (FLW-0955), and full_09 and full_10 keep its wires.
+- The margins are thin (setup +10.0 ps, the slowest clock pin 0.3 ps under its limit, port skew 8.6 ps under it,
+  worst data slew 2.8 ps under it). The leaf nets of the outstanding-read table in the north band run about 100 um on
+  M2 and M3, so their far pins stay wire-limited until the tree is built again with shorter leaves there. The
+  trial of full_11 missed each of these after a change of one unit's RTL, so the tree needs more margin before the
+  next RTL change.
+- Routing: 45 nets of full_08's routed database are still detoured (FLW-0955), and full_09, full_10 and full_12 keep its wires.
 - Clock skew of the gated trees: clk_core sinks 263 to 666 ps after the tree (full_05 and full_08 build the same
   tree). The hold repair of the tree stage left 16,681 HB delay cells on full_05.
 - The ECO's detailed route stops on pins of untouched flops without an access point (DRT-1231), so it routes every
-  scan input and test input net again. A router run on a few changed nets in the fix stage's first version stopped
-  on the same error and left 198 violations. The cause was not found, and the fix stage routes nothing.
-- The ECO's answer to DRT-1231, routing again every net of the cell with the pin that has no access point, has not
-  been seen to converge. On a trial database built from changed RTL outside the repository it fired once, and the
-  detailed router then stayed at 26,234 violations for 60 iterations. full_09 and full_10 never reach it.
+  scan input and test input net again, and after a stop it takes away the wires of that pin's cell and routes
+  again in a new process, up to three times. The cause of the stops was not found. On the trial of full_11 the
+  route stopped once and the second attempt converged to 0 violations. full_09, full_10 and full_12 never stop. A router run
+  on a few changed nets in the fix stage's first version stopped on the same error and left 198 violations, and
+  the fix stage routes nothing.
 - Review row O1 is only partly fixed: a consumer with one get a cycle still re-allocates its stream at every
-  second get, and every 256 re-allocations clear every line-valid flop.
+  second get, and every 256 re-allocations clear every line-valid flop. The jump rule that closes it was tried in
+  full_11 and is not in the repository, because that layout missed sign-off. Its worst setup paths ended at
+  window gate enables, to which the jump adds a term that can be shortened by registering its stride compare at G2.
 - The placed instance count is more than twice the plan's estimate, because the stream table's per-stream adders
   and window comparators are larger than planned.
 
