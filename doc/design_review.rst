@@ -170,7 +170,9 @@ the ``make model`` checks, whose results stand in the Taiyi-RPC specification, s
      - Partly fixed. A get at next-issue moves head to next-issue and does not re-allocate, as in the protocol models,
        and the same source then gave 1 re-allocation and 471 hits. Still open at one get a cycle: a new stream is
        masked for a cycle, so the second get after an allocation lies one line beyond next-issue and re-allocates
-       again (249 re-allocations in 500 gets).
+       again (249 re-allocations in 500 gets). A jump of such a get's stream past its line, in the same generation,
+       closed it in the models and the bench of a trial, whose layout missed sign-off, so it is not in the design
+       (eleventh pass in the run records).
      - run ``snoop`` with ``+part=wrap`` (a consumer two cycles apart in each direction must keep its stream, hit, and
        leave another stream's lines valid); the one-cycle case
        has no test

@@ -98,5 +98,8 @@ utilization 46.44% at floorplan, 0 shapes on V7 to M9 and 0 of 58,570 M7 shapes 
 clock tree pin under 60 ps in both modes at every corner. ``make handoff`` then wrote the hand-off views from
 full_12's final database.
 
-What was not run: ``signoff run --release`` on full_12 at the time of this record, and a rebuild of full_12 from an
-empty build folder. The stages before the ECO are full_10's, which was such a rebuild.
+``signoff run --release`` on the same databases (commit e1d9729) then ended ``SIGNOFF PASS taiyi_rpc: 29 passed``,
+with the lock check passed and the record check matching all 18 figures (runs/excerpts/full_12_release.txt).
+
+What was not run: a rebuild of full_12 from an empty build folder. The stages before the ECO are full_10's, which
+was such a rebuild, and the commits since do not change their inputs.

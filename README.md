@@ -31,9 +31,10 @@ check passed (full_10, runs/full_10_clean_rebuild.rst), and the commits since ch
 project's own checks passed in full_12: the scan shift and four-state simulations, the SLVT share, the starting
 utilization, both layer checks and the clock slew at every tree pin in both modes at every corner. The margins
 other than hold are still thin: setup +10.0 ps at SS, port skew 50.2 ps against 58.8 ps, and the slowest clock pin
-59.7 ps at SS against 60 ps. `signoff run --release` on full_09's databases (commit b345c0c) ended
-`SIGNOFF PASS taiyi_rpc: 29 passed` (runs/excerpts/full_09_release.txt). It has not been run on full_12. The
-commits after ad7671f change only documents, run records, runs/signoff.csv and a comment in mk/flow.mk.
+59.7 ps at SS against 60 ps. `signoff run --release` on full_12's databases (commit e1d9729) ended
+`SIGNOFF PASS taiyi_rpc: 29 passed`, its record check matching the 18 figures of runs/signoff.csv
+(runs/excerpts/full_12_release.txt). The commits after ad7671f change only documents, run records,
+runs/signoff.csv and a comment in mk/flow.mk.
 
 A trial of the stream jump that would close review row O1 (full_11, runs/full_11_jump_rule_trial.rst) passed the
 models, the bench and the formal checks in a clone, but its layout missed setup by 9.0 ps, hold by 4.1 ps at FF,
@@ -101,8 +102,8 @@ are recorded in runs/place_04_rtl_timing.rst.
 | LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_12 (the same in full_10) |
 
 The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes, on b345c0c in
-44 minutes, on 98248ad in 31 minutes, on 893179e in 34 minutes and on 14eb7b1 in 37 minutes (each beside a
-sign-off or flow run, with no failed step).
+44 minutes, on 98248ad in 31 minutes, on 893179e in 34 minutes, on 14eb7b1 in 37 minutes and on e1d9729 in 32 minutes
+(each beside a sign-off or flow run, with no failed step).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
