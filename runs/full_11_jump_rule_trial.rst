@@ -125,14 +125,15 @@ run on the trial.
 Diagnosis and decision
 ----------------------
 
-The worst setup endpoints are the enables of the stream table's window gates. The jump adds its term to the gate
-enable (``moved`` is ``advance`` or ``jump``), and ``jump`` needs a stride compare at G3, so the path from the G3
-registers to the gate enable is longer than on the frozen RTL. The stride compare can be made at G2 and registered
-as one bit, since both strides are known there. The misses of the clock tree (a slow tree net, and clk_core port
+The worst setup endpoints are the enables of the stream table's window gates, as on full_10. Sign-off's worst path
+came from a snoop line copy through the compare and bump, and the fix stage's worst before its swaps (-53.3 ps)
+ended at another entry's window gate enable. The jump adds a term to that enable (``moved`` is ``advance`` or
+``jump``), and ``jump`` needs a stride compare at G3, so the path from the G3 registers to the enable is longer than
+on the frozen RTL. Which of the paths into the enable the trial's placement made worst was not traced further. The
+stride compare can be made at G2 and registered as one bit, since both strides are known there. The misses of the clock tree (a slow tree net, and clk_core port
 registers spread beyond 5% of the period on both sides of the mean, 539 of the early ones with no shared buffer left
 to slow) and of data slew on the snoop line copies come from the new placement and tree, with margins that were
-already thin on full_09. They need a tree built with more margin, which is more than one
-session's runs.
+already thin on full_09. They need a tree built with more margin, which takes several full runs.
 
 The change was therefore not committed, and review row O1 stays partly fixed. The ECO route in a process of its own
 was kept, and full_12 rebuilt the ECO and later stages of full_10 with it (runs/full_12_eco_route_hold.rst).
