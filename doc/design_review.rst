@@ -150,7 +150,8 @@ the ``make model`` checks, whose results stand in the Taiyi-RPC specification, s
      - A consumer that overtakes its stream leaves head behind next-issue. The window stays full and the stream never
        prefetches again.
      - serious
-     - A get on stride whose line is outside its stream's window re-allocates the stream.
+     - A get on its stream's stride whose line lies beyond next-issue moves head and next-issue past it (a jump,
+       row O1), and any other get on stride outside the window re-allocates the stream.
      - run ``protocol`` (a consumer that overtakes its stream at full rate and goes on at a lower rate, after which it
        must hit), and run ``stress`` (with every stream table entry in use, every consumer jumps past its stream, in
        two passes 64 lines apart, and must hit again)
@@ -167,15 +168,19 @@ the ``make model`` checks, whose results stand in the Taiyi-RPC specification, s
        256, clearing every line-valid flop of the block. One source at one get every two cycles from a cold start gave
        498 re-allocations and no hit in 500 gets.
      - serious
-     - Partly fixed. A get at next-issue moves head to next-issue and does not re-allocate, as in the protocol models,
-       and the same source then gave 1 re-allocation and 471 hits. Still open at one get a cycle: a new stream is
-       masked for a cycle, so the second get after an allocation lies one line beyond next-issue and re-allocates
-       again (249 re-allocations in 500 gets). A jump of such a get's stream past its line, in the same generation,
-       closed it in the models and the bench of a trial, whose layout missed sign-off, so it is not in the design
-       (eleventh pass in the run records).
-     - run ``snoop`` with ``+part=wrap`` (a consumer two cycles apart in each direction must keep its stream, hit, and
-       leave another stream's lines valid); the one-cycle case
-       has no test
+     - Fixed in two steps. A get at next-issue moves head to next-issue and does not re-allocate, as in the protocol
+       models, and the same source then gave 1 re-allocation and 471 hits. At one get a cycle a new stream is masked
+       for a cycle, so the second get after an allocation lies one line beyond next-issue and re-allocated again (249
+       re-allocations in 500 gets). Such a get, on its stream's stride and beyond next-issue, now jumps instead. Head
+       and next-issue both move to its line plus the stride in the same generation, with no bump, and the reads
+       already issued stay live but lie behind the new head and never hit. A get behind head, or one whose stream
+       changed after its G1, still re-allocates, and a bump at the same edge wins over the jump. At one get a cycle
+       the stream then keeps its generation and issues level with its consumer, whose gets miss until it slows.
+     - ``make model`` runs ``pipeline_snoops`` and ``pipeline_pairs`` (the jump, with an issue and a bump at its
+       edge) and ``messages_paired`` and ``messages_resets`` (the jump as one step), and run ``snoop`` with
+       ``+part=wrap`` (a consumer two cycles apart in each direction must keep its stream, hit, and leave another
+       stream's lines valid, and a consumer of 700 gets one a cycle from a cold start must have none of its reads
+       retired and leave another stream's lines valid, then hit once it slows to a get every two cycles)
    * - O2
      - The tag macros faced west, as planned, across a channel between slice 3 and the tag column. The tag check and
        parts of the stream table were placed in that channel, and their nets could reach the rest of the stream table

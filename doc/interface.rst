@@ -423,11 +423,19 @@ confidence. For a get that trains, let d be its line minus the source's last lin
      - last line set, stride d if \|d\| <= ``STRIDE_WINDOW`` else 0, confidence 0
 
 The third get of a source on one stride is therefore the first that is on stride. A get that is on stride allocates a stream
-for its source unless the source's stream already has the get's line in its window. The new stream has head and next-issue
-both at the get's line plus the stride, the stride, a depth of ``DEPTH`` lines and a new generation. If the source already has
-a stream, that stream is replaced (as after a snoop). Otherwise a free entry is used, and if there is none the block chooses a
-victim, which is freed. The choice of victim is free. A source has at most one stream. A get whose line equals its
-stream's next-issue allocates nothing. It moves head to next-issue and misses.
+for its source unless the source's stream already has the get's line in its window, at its next-issue, or beyond its
+next-issue with the stream's own stride. The new stream has head and next-issue both at the get's line plus the stride, the
+stride, a depth of ``DEPTH`` lines and a new generation. If the source already has a stream, that stream is replaced (as after
+a snoop). Otherwise a free entry is used, and if there is none the block chooses a victim, which is freed. The choice of victim
+is free. A source has at most one stream. A get whose line equals its stream's next-issue allocates nothing. It moves head to
+next-issue and misses.
+
+A get that is on stride, whose learned stride equals its stream's stride and whose line lies beyond next-issue (in the
+direction of the stride) allocates nothing either. It moves head and next-issue both to its line plus the stride and misses.
+The stream keeps its generation, so no buffered line or read of any stream is retired. The stream's reads still in flight
+complete as usual, are written into the line buffer and counted in ``FILL_COUNT``, but their lines lie behind the new head and
+never hit. A consumer with one get a cycle that has caught up with its stream thus keeps the stream, which then issues each
+line as the consumer's get for it is checked, so those gets miss until the consumer slows.
 
 The window of a stream runs from its head towards next-issue, including head and excluding next-issue (for a negative stride,
 the addresses decrease). A stream may issue while next-issue lies fewer than depth times \|stride\| lines from head, so up to
@@ -476,6 +484,13 @@ Where requests can meet on one address or resource, the outcome is as follows.
      - the completion frees its tag and writes nothing, whatever their order in the last cycles
    * - two gets of one source in consecutive cycles
      - each sees the history and the stream that the one before it left
+   * - a get that moves head and next-issue beyond next-issue, and a read of the same stream issued in the same cycle
+     - the read is presented for the old next-issue, completes and is written as usual, and its line is never hit.
+       The stream's next issue is the get's line plus the stride.
+   * - a get that moves head and next-issue beyond next-issue, and a snoop that overlaps the same stream's window in
+       the same cycle
+     - the snoop retires the stream's lines and reads as usual, and the get leaves head and next-issue as the snoop
+       left them
 
 The host coherence agent must make a write visible to reads through the host bridge before it presents the snoop of that
 line. A read issued after the snoop then returns the new data.

@@ -224,8 +224,8 @@ cycle.
      - The tag and the line are registered from the macros. The history update is computed from the history word, with
        forwarding from G3 and G4, youngest first.
    * - G3
-     - The hit check of rule 1 is made. The history word is written, a get on stride allocates a stream, and the
-       stream's head is advanced. The header and the line are registered for G4.
+     - The hit check of rule 1 is made. The history word is written, and the get advances or jumps its source's
+       stream or allocates one. The header and the line are registered for G4.
    * - G4
      - The response is loaded into the output register, or into the response queue if the output register is still
        occupied. The history write of G3 is held in a register for this cycle.
@@ -237,23 +237,56 @@ edge at which the write is made and cannot see it in the macro, which is why the
 G3 and from G4, youngest first, so each get sees every update made by the gets of its source ahead of it, however the
 sources interleave.
 
-Stream state is found by source at G1 and checked at G3 against the stream as it stands in that cycle. A get whose line
-lies in the window moves head to its line plus the stride, or to next-issue if that is nearer. The new head is computed
-from the head and next-issue of G3, never from the view taken at G1, so head never moves backwards. A get whose stream
-was bumped, replaced or freed after its G1 does not advance head and cannot hit. When a bump and a head advance fall on
-the same edge the bump wins, so head never passes next-issue.
+Stream state is found by source at G1 and checked at G3 against the stream as it stands in that cycle. What the get
+does to its source's stream is decided by the first row of the table below that applies. A get is on stride as the
+detector defines it in the Taiyi-RPC interface, and it is on its stream's stride when the stride learned for its source
+also equals the stream's. Behind and beyond are taken in the direction of the stride, so they are mirrored for a
+negative stride.
+
+.. list-table:: Stream decision at G3
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Case
+     - Effect on the stream
+   * - the stream was bumped, replaced or freed after the get's G1
+     - no head advance and no jump, and an allocation if the get is on stride
+   * - the line lies in the window or equals next-issue
+     - head advance
+   * - the line lies beyond next-issue, and the get is on its stream's stride
+     - jump
+   * - the get is on stride, and the source has no stream or the line lies behind head or beyond next-issue
+     - allocation
+   * - any other get
+     - none
+
+A head advance moves head to the get's line plus the stride, or to next-issue if that is nearer. The new head is
+computed from the head and next-issue of G3, never from the view taken at G1, so head never moves backwards. A get
+whose stream was bumped, replaced or freed after its G1 cannot hit. When a bump and a head advance fall on the same
+edge the bump wins, so head never passes next-issue.
+
+A jump moves head and next-issue both to the get's line plus the stride, at the edge that ends the get's G3. It is not
+a bump. The generation does not step, no read or queued fill is retired, the issue mask is not set, and the stream is
+eligible again as after a head advance. The reads that the stream issued before the jump stay live and can fill, but
+their lines all lie behind the new head. Within one generation head and next-issue only move in the direction of the
+stride, so such a line never re-enters the window and cannot hit. A bump at the same edge wins over a jump, as it does
+over a head advance, and the stream is left as the bump leaves it. When the arbiter issues a read for the stream at the
+edge of a jump, the read is for the old next-issue and is written live with the stream's generation, and the jump sets
+next-issue. That read's line then lies behind the new head. The get that jumps misses.
 
 Head can leave the lattice of lines that its stream issues. With a stride of more than one line, a get of a line
 between two issued lines moves head past the next issued line, which drops out of the window and is not hit. The window
 then starts off the lattice, and the lines in it that are off the lattice are never issued in the stream's current
-generation, so they cannot hit.
+generation, so they cannot hit. A jump starts a new lattice at the get's line plus the stride, and every line issued on
+the old lattice lies behind the new head.
 
-A get that is on stride and whose line lies outside its source's window at G3 allocates. The target is the source's own
-stream if it has one, which is replaced in place, else the lowest free entry, else a victim chosen round robin. The new
-stream starts with head and next-issue at the get's line plus the stride, with the stride learned by the detector, a
-depth limit taken from the get's configuration snapshot and the entry's next generation. A stream allocated at G3 is
-forwarded to the younger gets of the same source in G1 and G2. They check and advance only the new stream, and one that
-allocates again replaces it in place, so a source never holds two entries.
+The target of an allocation is the source's own stream if it has one, which is replaced in place, else the lowest free
+entry, else a victim chosen round robin. The new stream starts with head and next-issue at the get's line plus the
+stride, with the stride learned by the detector, a depth limit taken from the get's configuration snapshot and the
+entry's next generation. A stream allocated at G3 is forwarded to the younger gets of the same source in G1 and G2.
+They check, advance and jump only the new stream, and one that allocates again replaces it in place, so a source never
+holds two entries. A jump is not forwarded in this way, because it leaves the stream in place. The younger gets keep
+the stream that they found at G1, and each is checked at its own G3 against head and next-issue as the jump left them.
 
 Issue pipeline
 ~~~~~~~~~~~~~~
@@ -283,9 +316,10 @@ later.
 No count of outstanding reads is kept for a stream. The depth limit is ``DEPTH`` times the stride's magnitude, in lines,
 taken at allocation, and it bounds the window, the lines from head up to next-issue. The window holds every line that
 the stream has issued and its consumer has not yet passed, and never more than ``DEPTH`` of them. Eligibility is
-registered, so a head advance lets the stream issue again from the second cycle after it. A read whose line head has
-passed stays outstanding until its completion, so a consumer that passes lines still in flight lets its stream issue
-again, and the stream's reads in flight are then bounded only by the 64 tags.
+registered, so a head advance lets the stream issue again from the second cycle after it, and a jump counts as a head
+advance here. A read whose line head has passed, by a head advance or a jump, stays outstanding until its completion,
+so a consumer that passes lines still in flight lets its stream issue again, and the stream's reads in flight are then
+bounded only by the 64 tags.
 
 Fill pipeline
 ~~~~~~~~~~~~~
@@ -370,6 +404,12 @@ retires, by stream, every outstanding read and every queued fill of the stream, 
 window, and also the read that the stream issues at the same edge. The issue mask of the next cycle holds every stream
 that was bumped, allocated or freed at that edge, so none of them issues in that cycle.
 
+A jump does not end a life. Within one life head and next-issue only move in the direction of the stride, by head
+advances, issues and jumps, so a line that has fallen behind head never re-enters the window in that life. A snoop of
+such a line does not match the stream, because the compare covers only the window and next-issue. A read of the line
+that is still live is therefore not retired, and its fill is written with the current generation, possibly with data
+from before the snoop. Rule 1 keeps that copy from ever hitting, because its line lies outside the window.
+
 The live bits of the outstanding-read table and the fill queues, the issue mask and the clear of the line-valid flops
 after a wrap are driven one edge after the bump from a registered retire vector. In the cycle between, every unit that
 reads them treats them as updated at the bump edge, so the effect at the ports is that of an update at the bump edge.
@@ -400,6 +440,11 @@ Where two events fall on one edge, the following order holds.
      - Outcome
    * - bump and head advance of one stream
      - the bump wins, and head stays where the bump left it
+   * - bump and jump of one stream
+     - the bump wins, and head and next-issue stay where the bump left them
+   * - jump and an issue of the same stream
+     - the jump sets next-issue, and the read is issued for the old next-issue, written live, with its line behind the
+       new head
    * - allocation or bump, and an issue of the same stream
      - the allocation or bump sets the window, and the read issued is written not live
    * - issue of a line and a fill of the same slot
@@ -441,20 +486,62 @@ release can therefore hit after it, and snoops dropped by the reset need no ``sn
 Consumer ahead of its stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A consumer that overtakes its stream re-allocates it. A get that is on stride and whose line lies beyond next-issue
-or behind head re-allocates its source's stream, as described under Get pipeline. A get whose line equals next-issue
-at G3 counts as a get on the stream: head moves to next-issue and the stream is not re-allocated, so a consumer that
-has caught up with its stream keeps it. A get whose stream was bumped, replaced or freed after its G1 sees no window,
-so it re-allocates if it is on stride. Without the rule, a get outside the window would leave head where it was, and a
-window that was full at that point would stay full, so the stream would never issue again.
+A consumer that catches up with its stream or passes it keeps the stream and its generation. A get whose line equals
+next-issue moves head there, and a get on its stream's stride whose line lies beyond next-issue jumps the stream, as
+described under Get pipeline. Without these rules, a get outside the window would leave head where it was, and a window
+that was full at that point would stay full, so the stream would never issue again. A get on stride whose line lies
+behind head, or whose stream was bumped, replaced or freed after its G1, still re-allocates the stream.
 
-A re-allocated stream starts with an empty window, and issue is masked for that stream in the cycle after the
-allocation. A consumer whose gets come one cycle apart therefore reaches one line beyond next-issue at its second get
-after an allocation and re-allocates again, so its stream is re-allocated at every second get. The stream then issues
-nothing ahead of it, every get misses, and the generation steps at every second get. Every 256 steps the generation
-wraps and every line-valid flop of the block is cleared, which costs the other streams their buffered lines. It ends
-once the consumer pauses or its gets come at least two cycles apart. It costs hits only, and it stands as an open item
-in the Taiyi-RPC design review.
+The table below follows a consumer of stride 1 with one get a cycle from a cold start, with no other stream issuing and
+a credit and a tag free in every cycle. Get k is for line a + k, and cycle k is its G3. Gets 0 and 1 train the detector,
+and get 2 is the first on stride.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 20 40 20
+
+   * - Cycle
+     - Get at G3
+     - Head, next-issue during the cycle
+     - At the edge that ends the cycle
+     - Head, next-issue after the edge
+   * - 2
+     - a + 2
+     - no stream
+     - allocation with generation g, forwarded to gets 3 and 4
+     - a + 3, a + 3
+   * - 3
+     - a + 3
+     - a + 3, a + 3
+     - issue masked, get at next-issue
+     - a + 3, a + 3
+   * - 4
+     - a + 4
+     - a + 3, a + 3
+     - issue of a + 3, and a jump, which sets next-issue
+     - a + 5, a + 5
+   * - 5
+     - a + 5
+     - a + 5, a + 5
+     - issue of a + 5, get at next-issue
+     - a + 5, a + 6
+   * - k > 5
+     - a + k
+     - a + k - 1, a + k
+     - issue of a + k, get at next-issue
+     - a + k, a + k + 1
+
+The stream keeps generation g from cycle 2 on, so it causes no wrap clear and the other streams keep their lines. Its
+eligibility for cycle 5 is registered at the jump's edge from a window with room, so it issues in cycle 5 without a gap.
+From then on it issues line a + k at the edge that ends the G3 of get k, one line a cycle, level with its consumer but
+never ahead of it. Every get misses at this rate, because each line is issued only as its own get is checked. Each read
+fills a line that head has already passed, so the stream spends one read a cycle of the round robin on lines that are
+never hit.
+
+The consumer hits only once it slows. In each cycle in which its source has no get at G3 and the stream is granted,
+next-issue gains one line on the consumer, up to the depth limit. At one get a cycle the stream keeps that lead for as
+long as it is granted in every cycle. A get hits once the lead covers the depth loop given under Throughput. A consumer
+whose gets come two cycles apart gains one line at each get until its gets hit.
 
 Host writes and snoops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -680,18 +767,18 @@ Protocol models
 ---------------
 
 The snoop and generation protocol is checked with two Murphi models in ``protocol/``, which ``make model`` runs outside
-CI with rumur. The message model covers the transactions as atomic steps: get, detector allocation, issue, the bridge's
-read of host memory, completion and error completion, a host write with its snoop, the snoop's effect with its
-``snp_done``, the core reset and the snoop-domain reset. A message that a state does not expect is an error. The
-pipeline model follows the get, issue, fill and snoop pipelines cycle by cycle, with the stream table, the
-outstanding-read table, the fill queues, the line-valid flops and the tags, and with only the stalls and bypasses given
-under Pipelines. Data is represented by a reference flag on every copy of a line, set when the copy was read before a
-snoop of its line or a bump of its stream, and the design part of each model never reads it.
+CI with rumur. The message model covers the transactions as atomic steps: get with its head advance or jump, detector
+allocation, issue, the bridge's read of host memory, completion and error completion, a host write with its snoop, the
+snoop's effect with its ``snp_done``, the core reset and the snoop-domain reset. A message that a state does not expect
+is an error. The pipeline model follows the get, issue, fill and snoop pipelines cycle by cycle, with the stream table,
+the outstanding-read table, the fill queues, the line-valid flops and the tags, and with only the stalls and bypasses
+given under Pipelines. Data is represented by a reference flag on every copy of a line, set when the copy was read
+before a snoop of its line or a bump of its stream, and the design part of each model never reads it.
 
 Both models run at 2 streams, 2 sources, 3 lines, 2 tags, strides of 1 and 2 lines, a depth of 1 line and a 1-bit
-generation, with issues allowed in the snoop compare cycle and gets in flight across bumps, re-allocations and
-generation wraps. Neither fits in five minutes in one run, so each is checked in two modes, and ``make model`` makes the
-second mode's copy by flipping one constant.
+generation, with issues allowed in the snoop compare cycle and at the edge of a jump, and gets in flight across bumps,
+re-allocations, jumps and generation wraps. Neither fits in five minutes in one run, so each is checked in two modes,
+and ``make model`` makes the second mode's copy by flipping one constant.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -708,8 +795,11 @@ second mode's copy by flipping one constant.
        its tag once and sits in its line's bank. A source has at most one stream, and a get never steers a stream that
        its source no longer owns.
    * - data
-     - A hit never returns data that the bridge read before the latest snoop of its line took effect.
-     - A hit never returns data fetched before the latest bump of its stream or before a snoop of its line.
+     - A hit never returns data that the bridge read before the latest snoop of its line took effect. No copy of a
+       stream's current generation lies at or beyond its next-issue, and none in its window is stale.
+     - A hit never returns data fetched before the latest bump of its stream or before a snoop of its line. No copy
+       or live read of a stream's current generation lies at or beyond its next-issue, and none in its window is
+       stale.
    * - order
      - Every ``snp_done`` matches the oldest pending snoop, and none comes while no snoop is pending, so every accepted
        snoop receives exactly one ``snp_done``, in order. A snoop-domain reset drops the pending snoops without one.
@@ -719,8 +809,8 @@ second mode's copy by flipping one constant.
      - Every tag and credit can return, and every write can complete (liveness).
      - A clock edge is always enabled, no fill waits past its limit, and G1 never holds in two cycles running.
 
-The results below are those of ``make model`` at commit 7c9082b, with rumur 2025.02.02 on 4 threads and the C compiled
-with ``-O2 -mcx16``, each run under a limit of 300 s.
+The results below are those of ``make model`` with rumur 2025.02.02 on 4 threads and the C compiled with
+``-O2 -mcx16``, each run under a limit of 300 s.
 
 .. list-table:: Results of ``make model``
    :header-rows: 1
@@ -734,27 +824,27 @@ with ``-O2 -mcx16``, each run under a limit of 300 s.
      - Result
    * - ``messages_paired``
      - 2 writes pending, core resets
-     - 7,119,008
-     - 77,656,883
-     - 225 s
+     - 7,468,032
+     - 81,505,488
+     - 237 s
      - No error found
    * - ``messages_resets``
      - 1 write pending, both resets
-     - 5,134,787
-     - 56,541,953
-     - 152 s
+     - 5,382,591
+     - 59,325,672
+     - 159 s
      - No error found
    * - ``pipeline_snoops``
      - 1 get in flight, snoops
-     - 21,708,158
-     - 59,800,979
-     - 160 s
+     - 25,476,986
+     - 69,938,101
+     - 215 s
      - No error found
    * - ``pipeline_pairs``
-     - 2 gets of one source in flight, re-allocations, no snoops
-     - 14,725,804
-     - 50,197,508
-     - 149 s
+     - 2 gets of one source in flight, re-allocations and jumps, no snoops
+     - 20,332,872
+     - 68,980,912
+     - 223 s
      - No error found
 
 The times include the message model's liveness pass. A second run through the top-level ``make model`` gave the same
@@ -770,8 +860,9 @@ Both models leave out the following.
 * More than 2 sources, so no stream is replaced by another source's allocation. Re-allocation in place stands in for
   replacement.
 * Source disable, stream free and configuration packets.
-* Allocation anywhere but line 0. Only a re-allocation by an overtaking get starts elsewhere, at the line after the
-  get. A stream that runs past line 2 is folded into one state.
+* Allocation anywhere but line 0. Only a jump moves a window elsewhere, to the line after the get. A stream that runs
+  past line 2 is folded into one state.
+* Re-allocation by a get behind head. Such a get leaves its stream as it is.
 * Two addresses in one slot. Each line has its own slot, so the tag's address always matches.
 * Negative strides and the mirrored window.
 * The detector's history. An allocation is a free choice of stride and target.
@@ -795,7 +886,8 @@ finish in five minutes at this size, and the bounded waits above take its place.
 
 The models differ from the design in the rules below. The design's rules remove hits, add bumps, retires and masks,
 free a tag earlier while the fill keeps its own copy of the read, or apply an update later with the same effect, so
-none of them admits a hit that the models exclude. This is argued, not model-checked.
+none of them admits a hit that the models exclude. A jump off the lattice, like one on it, leaves every line that the
+stream has issued in its life behind the new head, so it adds no copy to the window. This is argued, not model-checked.
 
 .. list-table::
    :header-rows: 1
@@ -807,7 +899,10 @@ none of them admits a hit that the models exclude. This is argued, not model-che
      - rule 1 also asks that the tag's stream is the get's own, so every hit of the design is one that the models allow
    * - head moves to the first stride point after the get's line, and a get at next-issue moves head there
      - head moves to the line plus the stride or to next-issue, and a get at next-issue moves head to next-issue
-   * - a get whose stream changed after its G1 neither advances nor re-allocates
+   * - a get beyond next-issue jumps only if its line lies on the stream's lattice, which stands in for the detector's
+       test of the stride
+     - a get on its stream's stride jumps wherever its line lies beyond next-issue, and the jump can start a new lattice
+   * - a get whose stream changed after its G1 neither advances, jumps nor re-allocates
      - such a get re-allocates if it is on stride
    * - only a snoop match masks issue in the next cycle
      - every bump, allocation and free masks it
@@ -820,7 +915,8 @@ Findings
 ~~~~~~~~
 
 Copies of the models with one rule removed at a time were run outside the repository, at the sizes above, with the
-results below.
+results below. These runs were made on the models as they stood before the jump, when a get beyond next-issue
+re-allocated its stream.
 
 .. list-table::
    :header-rows: 1
@@ -860,11 +956,61 @@ results below.
      - both pipeline modes
      - no error, 22,831,602 and 16,954,800 states
 
-The wrap clear is needed only where a stream's lattice of lines changes between lives, as a re-allocation with a new
-stride makes it do. A stream that keeps its stride and moves forward on its lattice never needs it. The kill of a lookup
-by a clear of its slot is not needed to exclude a stale hit with one slot per line, because the generation check and the
-wrap clear already exclude every stale copy. It is kept for two addresses that share a slot, which the models do not
-have.
+Copies of the present pipeline model with the jump changed, or with a rule removed, gave the results below. Where one
+of the two invariants on copies of the current generation failed first, the copy was run again without them to see
+whether a stale hit follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 22 36
+
+   * - Change
+     - Copy of
+     - Result
+   * - a get behind head on its stream's stride jumps as well, so next-issue can move back within a generation
+     - ``pipeline_snoops``
+     - a live read of the current generation at next-issue, 3,181 states, and without the two invariants a stale hit
+       after a snoop, 2,082,039 states
+   * - the jump moves next-issue and leaves head where it was
+     - ``pipeline_snoops``
+     - window deeper than its depth limit, 366 states
+   * - an issue at the jump's edge sets next-issue instead of the jump
+     - ``pipeline_snoops``
+     - head passes next-issue, 494 states
+   * - a jump wins over a bump at the same edge
+     - ``pipeline_snoops``
+     - no error, 25,534,169 states
+   * - a get whose stream changed after its G1 jumps
+     - both pipeline modes
+     - no error, 25,476,986 and 20,345,328 states
+   * - no line-valid clear at a generation wrap
+     - ``pipeline_pairs``
+     - a copy of the current generation beyond next-issue, 3,219 states, and without the two invariants a stale hit
+       after a bump, 942,485 states
+   * - no line-valid clear at a generation wrap
+     - ``pipeline_snoops``
+     - a copy of the current generation beyond next-issue, 235 states, and without the two invariants no error,
+       34,469,532 states
+   * - a get behind head on its stream's stride re-allocates the stream at its line plus the stride
+     - both pipeline modes
+     - no error, 29,111,367 states in 250 s, and the pairs copy did not finish in 300 s
+
+Next-issue must never move back within a generation, which is why a get behind head re-allocates instead of jumping. A
+read left live behind head then stays outside the window, while a new read of its line can only come after a bump. The
+jump's next-issue must win over an issue at the same edge, or head passes next-issue. Which of a bump and a jump wins at
+one edge does not matter for coherence, because either leaves an empty window in the new generation. The bump wins to
+keep the priority that it has over a head advance and an issue. A get whose stream changed after its G1 could jump
+without harm in the models, which have no replacement by another source. In the design that stream can by then belong to
+another source, so such a get does not jump. The two invariants on copies of the current generation hold only with the
+wrap clear, because without it a copy from an earlier pass of the counter takes the current generation.
+
+The wrap clear is needed to exclude a stale hit only where a stream's lattice of lines changes between lives, as a
+re-allocation with a new stride makes it do. A stream that keeps its stride and moves forward on its lattice never needs
+it. A jump moves the window past every line issued in the life, so it adds no such case even where it starts a new
+lattice. The models make no jump off the lattice and cannot show that case, but the copy of ``pipeline_snoops`` with
+jumps and without the clear finds no stale hit. The kill of a lookup by a clear of its slot is not needed to exclude a
+stale hit with one slot per line, because the generation check and the wrap clear already exclude every stale copy. It
+is kept for two addresses that share a slot, which the models do not have.
 
 A stronger data rule, that a hit returns the data of the latest read of its line that was not retired, in any stream,
 fails on this design. A pipeline model with that check, at 3 sources, a depth of 2 and allocation at the get's line plus

@@ -15,6 +15,7 @@ module mutant_adopt3
   input  logic                           g2_valid,
   input  logic [LINE_W-1:0]              g2_line,
   input  logic [SOURCE_W-1:0]            g2_source,
+  input  logic [STRIDE_W-1:0]            g2_stride,
   input  logic                           g3_lookup,
   input  logic                           g3_enabled,
   input  logic                           g3_train,
@@ -121,6 +122,8 @@ module mutant_adopt3
                   && (gold.head_below3 == mutant.head_below3)
                   && (gold.next_above3 == mutant.next_above3)
                   && (gold.at_next3 == mutant.at_next3)
+                  && (gold.beyond3 == mutant.beyond3)
+                  && (gold.stride_match3 == mutant.stride_match3)
                   && (gold.next3 == mutant.next3)
                   && (gold.next_plus3 == mutant.next_plus3)
                   && (gold.gen3 == mutant.gen3);

@@ -211,13 +211,15 @@ package rpc_ref_model_pkg;
     longint t;
   } slot_event_t;
 
-  // a get that may have replaced its source's stream, decided by the first read after it
+  // an on-stride get that may have re-allocated its source's stream, decided by the first read after it, or one
+  // that can only advance or jump the stream (jump set, no interval)
   typedef struct packed {
     longint t;
     longint line;
     longint stride0;
     longint stride1;
     int id;
+    bit jump;
     bit resolved;
   } replace_rec_t;
 
@@ -250,6 +252,14 @@ package rpc_ref_model_pkg;
     longint recent_reads[$];
     longint recent_read_t[$];
     replace_rec_t replaces[$];
+
+    // since the last free: the one stride of every on-stride get, and the farthest lines of all gets
+    bit stride_known;
+    bit stride_mixed;
+    longint stream_stride;
+    bit front_valid;
+    longint front_high;
+    longint front_low;
   endclass
 
   class rpc_snoop_rec;
@@ -429,6 +439,7 @@ package rpc_ref_model_pkg;
         sources[s].candidates.delete();
         sources[s].last_free = t;
         sources[s].disabled_since = NEVER;
+        stream_freed(s);
         alloc_sources[s] = 0;
         read_sources[s] = 0;
       end
@@ -750,6 +761,33 @@ package rpc_ref_model_pkg;
       end
     endfunction
 
+    // stream tracking
+    function void stream_freed(int s);
+      sources[s].stride_known = 0;
+      sources[s].stride_mixed = 0;
+      sources[s].front_valid = 0;
+    endfunction
+
+    function void on_stride_seen(int s, longint strides[$]);
+      rpc_source_state ss;
+      ss = sources[s];
+      if (strides.size() != 1 || ss.hyp_count != 1 || (ss.stride_known && ss.stream_stride != strides[0]))
+        ss.stride_mixed = 1;
+      ss.stride_known = 1;
+      ss.stream_stride = strides[0];
+    endfunction
+
+    // With one stride in every on-stride get since the last free, the source's stream has that stride, and its head
+    // lies at most one stride past the farthest get. A get one stride past every earlier get then advances or jumps
+    // the stream and never re-allocates it. A bump or victim choice after its G1 has an interval of its own.
+    function bit keeps_stream(int s, longint line, longint stride);
+      rpc_source_state ss;
+      ss = sources[s];
+      if (!ss.stride_known || ss.stride_mixed || ss.stream_stride != stride || !ss.front_valid)
+        return 0;
+      return stride > 0 ? line - ss.front_high >= stride : line - ss.front_low <= stride;
+    endfunction
+
     function void add_candidate(int s, longint line, longint stride, longint t);
       rpc_source_state ss;
       candidate_t c;
@@ -845,13 +883,16 @@ package rpc_ref_model_pkg;
           replace_rec_t rr;
           foreach (strides[i])
             add_candidate(s, line, strides[i], t);
-          // a replacement acts at the end of G3, so a read presented more than 4 edges after the get is the new stream's
+          // a re-allocation or a jump acts at the end of G3, so a read presented more than 4 edges after the get is
+          // the first one after it
           rr.t = t;
           rr.line = line;
           rr.stride0 = strides[0];
           rr.stride1 = strides.size() > 1 ? strides[1] : strides[0];
-          rr.id = open_source(s, t, t + cycles(4) + period_ps / 2);
+          rr.jump = strides.size() == 1 && sources[s].hyp_count == 1 && keeps_stream(s, line, strides[0]);
+          rr.id = rr.jump ? -1 : open_source(s, t, t + cycles(4) + period_ps / 2);
           rr.resolved = 0;
+          on_stride_seen(s, strides);
           sources[s].replaces.push_back(rr);
           if (sources[s].replaces.size() > 64)
             void'(sources[s].replaces.pop_front());
@@ -871,6 +912,11 @@ package rpc_ref_model_pkg;
       get_rec_t g;
       g.line = line;
       g.t = t;
+      if (!sources[s].front_valid || line > sources[s].front_high)
+        sources[s].front_high = line;
+      if (!sources[s].front_valid || line < sources[s].front_low)
+        sources[s].front_low = line;
+      sources[s].front_valid = 1;
       sources[s].gets.push_back(g);
       if (sources[s].gets.size() > 256) begin
         sources[s].gets_pruned_before = sources[s].gets[0].t;
@@ -886,6 +932,7 @@ package rpc_ref_model_pkg;
           for (int s = 0; s < SOURCES; s++) begin
             add_retire(s, t, t + cycles(grace_cycles));
             sources[s].last_free = t;
+            stream_freed(s);
             alloc_sources[s] = 0;
             read_sources[s] = 0;
           end
@@ -917,6 +964,7 @@ package rpc_ref_model_pkg;
             src_interval[s] = open_source(s, t);
             sources[s].last_free = t;
             sources[s].disabled_since = t;
+            stream_freed(s);
             if (count_alloc_sources() > effective_capacity() || victim_interval >= 0)
               stream_floor_valid = 0;
             alloc_sources[s] = 0;
@@ -1172,14 +1220,19 @@ package rpc_ref_model_pkg;
       end
     endfunction
 
-    // the first read of a source after a possible replacement tells whether it happened, because a new stream starts
-    // at the get's line plus the stride; where it did not, or where both cases leave the same lines to read, the get
-    // no longer counts as a retire event
-    function bit resolve_replaces(int s, longint line, longint t);
+    // A re-allocation and a jump both restart the reads at the get's line plus the stride, so the first read of a
+    // source after a possible re-allocation shows only whether one of them happened. Where neither did, or where the
+    // stream had read nothing beyond the get's line (a jump, or an allocation that leaves the same lines to read), the
+    // get no longer counts as a retire event. Where it had, the get lay behind head, and the restart proves a
+    // re-allocation.
+    function bit resolve_replaces(int s, longint line, longint t, output bit jumped);
       rpc_source_state ss;
       bit restart;
+      bit reallocation_restart;
       ss = sources[s];
       restart = 0;
+      jumped = 0;
+      reallocation_restart = 0;
       foreach (ss.replaces[i]) begin
         replace_rec_t rr;
         bit same;
@@ -1187,6 +1240,13 @@ package rpc_ref_model_pkg;
         if (rr.resolved || rr.t + cycles(4) + period_ps / 2 >= t)
           continue;
         ss.replaces[i].resolved = 1;
+        if (rr.jump) begin
+          if (line == rr.line + rr.stride0) begin
+            restart = 1;
+            jumped = 1;
+          end
+          continue;
+        end
         same = 0;
         if (rr.stride0 == rr.stride1 && line == rr.line + rr.stride0 && replaced_for_sure(s, rr, t)) begin
           kill_t k;
@@ -1195,12 +1255,12 @@ package rpc_ref_model_pkg;
           ss.kills.push_back(k);
           replaces_certain++;
         end
-        if (line == rr.line + rr.stride0 || line == rr.line + rr.stride1)
-          restart = 1;
         if (line == rr.line + rr.stride0 || line == rr.line + rr.stride1) begin
           longint far;
           longint step;
           bit any;
+          restart = 1;
+          reallocation_restart = 1;
           far = rr.line;
           any = 0;
           foreach (ss.recent_reads[j])
@@ -1216,6 +1276,7 @@ package rpc_ref_model_pkg;
             if (ss.disturb[j].id == rr.id)
               ss.disturb[j].t_end = ss.disturb[j].t_start - 1;
       end
+      jumped = jumped && !reallocation_restart;
       return restart;
     endfunction
 
@@ -1372,6 +1433,7 @@ package rpc_ref_model_pkg;
     function void read_presented(longint line, int tag, longint t);
       int s;
       bit restart;
+      bit jumped;
       longint fitting[$];
       rpc_line_state ls;
       bit explained;
@@ -1394,7 +1456,7 @@ package rpc_ref_model_pkg;
       if (snp_in_reset && t > snp_reset_start_t + cycles(snp_reset_margin_cycles))
         fail($sformatf("read of line %0h while the snoop domain is in reset", line));
 
-      restart = resolve_replaces(s, line, t);
+      restart = resolve_replaces(s, line, t, jumped);
 
       explained = explain(s, line, t, stride, fitting);
       if (!explained) begin
@@ -1426,6 +1488,18 @@ package rpc_ref_model_pkg;
             in_order = 1;
         if (!in_order && clean(s, previous_t, t))
           fail($sformatf("source %0d read line %0h after line %0h with nothing in between that moves its stream (stride %0d)",
+                         s, line, previous_line, stride));
+      end
+
+      // a jump keeps the generation, and within one generation next-issue only moves in the direction of the stride
+      if (explained && restart && jumped && sources[s].recent_reads.size() > 0) begin
+        longint previous_line;
+        longint previous_t;
+        previous_line = sources[s].recent_reads[sources[s].recent_reads.size() - 1];
+        previous_t = sources[s].recent_read_t[sources[s].recent_read_t.size() - 1];
+        checked();
+        if ((stride > 0 ? line <= previous_line : line >= previous_line) && clean(s, previous_t, t))
+          fail($sformatf("source %0d read line %0h after line %0h, behind it, when a get jumped its stream (stride %0d)",
                          s, line, previous_line, stride));
       end
 

@@ -290,7 +290,7 @@ ruleset source: source_t; line: line_t do
       elsif line = streams[stream].next then
         streams[stream].head := line;
       elsif line > streams[stream].next & (line - streams[stream].head) % streams[stream].stride = 0 then
-        bump(stream);
+        -- jump past next-issue in the same generation
         streams[stream].head := line + streams[stream].stride;
         streams[stream].next := line + streams[stream].stride;
       end;
@@ -450,6 +450,18 @@ invariant "head never passes next-issue"
   forall s: stream_t do
     streams[s].valid -> (streams[s].head <= streams[s].next
                          & streams[s].next - streams[s].head <= DEPTH * streams[s].stride)
+  end;
+
+invariant "no copy of a stream's current generation at or beyond its next-issue"
+  forall l: line_t do
+    (slots[l].valid & streams[slots[l].stream].valid & slots[l].generation = streams[slots[l].stream].generation)
+      -> l < streams[slots[l].stream].next
+  end;
+
+invariant "no stale copy of a stream's current generation in its window"
+  forall l: line_t do
+    (slots[l].valid & in_window(slots[l].stream, l) & slots[l].generation = streams[slots[l].stream].generation)
+      -> !slots[l].stale
   end;
 
 invariant "at most one stream per source"

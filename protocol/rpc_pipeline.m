@@ -325,6 +325,7 @@ var
   advance: boolean;
   advance_stream: stream_t;
   new_head: position_t;
+  jump: boolean;
   relocate: boolean;
   relocate_stream: stream_t;
   relocate_position: position_t;
@@ -380,8 +381,9 @@ begin
   end;
   next_g3 := g2;
 
-  -- g3: hit check, head advance, detector
+  -- g3: hit check, head advance or jump, detector
   advance := false;
+  jump := false;
   relocate := false;
   if g3.valid then
     if g3.alive then
@@ -403,17 +405,16 @@ begin
         advance := true;
         new_head := streams[g3.stream].next;
       elsif g3.line > streams[g3.stream].next & (g3.line - streams[g3.stream].head) % streams[g3.stream].stride = 0 then
-        relocate := true;
-        relocate_stream := g3.stream;
-        relocate_position := g3.line + streams[g3.stream].stride;
-        relocate_stride := streams[g3.stream].stride;
-        relocate_source := g3.source;
+        advance := true;
+        jump := true;
+        new_head := g3.line + streams[g3.stream].stride;
       end;
     end;
 
     -- a new stream starts at line 0, so a stride-2 window covers the unissued line 1
     if choice.allocate then
       advance := false;
+      jump := false;
       relocate := true;
       relocate_stream := choice.target;
       relocate_position := 0;
@@ -486,9 +487,13 @@ begin
     streams[choice.issue_stream].next := issue_line + streams[choice.issue_stream].stride;
   end;
 
+  -- a jump keeps the generation, and its next-issue wins over an issue of the same edge
   if advance then
     if !edge.bumped[advance_stream] then
       streams[advance_stream].head := new_head;
+      if jump then
+        streams[advance_stream].next := new_head;
+      end;
     end;
   end;
 
@@ -743,4 +748,26 @@ invariant "every queued fill holds its tag once"
       forall i: queue_index_t do
         (i < fills[b].count & reads[fills[b].tag[i]].live) -> bank_of(reads[fills[b].tag[i]].line) = b
       end
+    end;
+
+invariant "no copy or read of a stream's current generation at or beyond its next-issue"
+  forall l: line_t do
+    (slots[l].valid & streams[slots[l].stream].valid & slots[l].generation = streams[slots[l].stream].generation)
+      -> l < streams[slots[l].stream].next
+  end
+  & forall t: tag_t do
+      (reads[t].phase != READ_FREE & reads[t].live & streams[reads[t].stream].valid
+       & reads[t].generation = streams[reads[t].stream].generation)
+        -> reads[t].line < streams[reads[t].stream].next
+    end;
+
+invariant "no stale copy or read of a stream's current generation in its window"
+  forall l: line_t do
+    (slots[l].valid & in_window(slots[l].stream, l) & slots[l].generation = streams[slots[l].stream].generation)
+      -> !slots[l].stale
+  end
+  & forall t: tag_t do
+      (reads[t].phase != READ_FREE & reads[t].live & in_window(reads[t].stream, reads[t].line)
+       & reads[t].generation = streams[reads[t].stream].generation)
+        -> !reads[t].stale
     end;

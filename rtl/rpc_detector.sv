@@ -17,6 +17,7 @@ module rpc_detector
   input  logic                  g3_train,
   input  logic [SOURCE_W-1:0]   g3_source,
 
+  output logic [STRIDE_W-1:0]   g2_stride,
   output logic                  g3_on_stride,
   output logic [STRIDE_W-1:0]   g3_stride,
   output logic [LINE_W-1:0]     g3_alloc_head
@@ -97,6 +98,7 @@ module rpc_detector
 
   assign last_line = word[LINE_W-1:0];
   assign stride = word[HIST_STRIDE_LSB +: STRIDE_W];
+  assign g2_stride = stride;
   assign confidence = word[HIST_CONF_LSB +: CONF_W];
   assign delta = g2_line - last_line;
   assign delta_zero = (delta == '0);

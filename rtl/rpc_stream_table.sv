@@ -16,6 +16,7 @@ module rpc_stream_table
   input  logic                   g2_valid,
   input  logic [LINE_W-1:0]      g2_line,
   input  logic [SOURCE_W-1:0]    g2_source,
+  input  logic [STRIDE_W-1:0]    g2_stride,
 
   input  logic                   g3_lookup,
   input  logic                   g3_enabled,
@@ -116,6 +117,7 @@ module rpc_stream_table
   // G3 decisions
   logic                has_line;
   logic                advance;
+  logic                jump;
   logic                allocate;
   logic [N-1:0]        free_entries;
   logic [N-1:0]        first_free;
@@ -124,6 +126,7 @@ module rpc_stream_table
   logic [STREAM_W-1:0] victim_index;
   logic [STREAM_W-1:0] target_index;
   logic [LINE_W-1:0]   new_head;
+  logic [LINE_W-1:0]   next_or_jump;
   logic [STRIDE_W-2:0] alloc_magnitude;
   logic [LIMIT_W-1:0]  alloc_limit;
   logic [GEN_W-1:0]    alloc_gen;
@@ -141,6 +144,8 @@ module rpc_stream_table
   logic [LINE_W-1:0]   next3;
   logic [LINE_W-1:0]   next_plus3;
   logic                issued3;
+  logic                beyond3;
+  logic                stride_match3;
   logic [LINE_W-1:0]   line_plus3;
   logic [GEN_W-1:0]    gen3;
   logic                stale;
@@ -164,9 +169,15 @@ module rpc_stream_table
   assign nearer_than_next = negative3 ? (line_plus3 > next3) : (line_plus3 < next3);
   assign nearer_than_next_plus = negative3 ? (line_plus3 > next_plus3) : (line_plus3 < next_plus3);
   assign line_plus_nearer = issued3 ? nearer_than_next_plus : nearer_than_next;
-  assign new_head = line_plus_nearer ? line_plus3 : (issued3 ? next_plus3 : next3);
 
-  assign allocate = g3_train && g3_on_stride && !has_line;
+  // a jump moves head to line_plus3 as well, selected on the inner leg because jump settles before the compare
+  assign next_or_jump = jump ? line_plus3 : (issued3 ? next_plus3 : next3);
+  assign new_head = line_plus_nearer ? line_plus3 : next_or_jump;
+
+  // a get on its stream's stride beyond next-issue jumps the stream instead of re-allocating it.
+  // the stride compare is made at G2 and registered, to keep it off the window gate enables.
+  assign jump = g3_train && g3_on_stride && g3_stream_valid && beyond3 && stride_match3;
+  assign allocate = g3_train && g3_on_stride && !has_line && !jump;
   assign free_entries = ~valid;
 
   always_comb begin
@@ -225,13 +236,15 @@ module rpc_stream_table
   // entry update
   logic [N-1:0] allocated;
   logic [N-1:0] bumped;
-  logic [N-1:0] advanced;
+  logic [N-1:0] moved;
+  logic [N-1:0] jumped;
   logic [N-1:0] event_now;
   logic [N-1:0] wrapped;
 
   assign allocated = allocate ? target : '0;
   assign bumped = valid & (match | {N{bump_all}}) & ~config_free;
-  assign advanced = advance ? sel3 : '0;
+  assign moved = (advance || jump) ? sel3 : '0;
+  assign jumped = jump ? sel3 : '0;
   assign event_now = config_free | allocated | bumped;
 
   for (genvar e = 0; e < N; e++) begin : g_entry
@@ -255,7 +268,7 @@ module rpc_stream_table
 
     assign gen_step = allocated[e] || bumped[e];
     assign wrapped[e] = gen_step && (gen[e] == '1);
-    assign window_change = gen_step || grant[e] || advanced[e];
+    assign window_change = gen_step || grant[e] || moved[e];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -290,7 +303,7 @@ module rpc_stream_table
       .gclk    (window_gclk)
     );
 
-    // a bump wins over an issue and a head advance at the same edge
+    // a bump wins over an issue, a head advance and a jump at the same edge, and a jump's next-issue over an issue's
     always_ff @(posedge window_gclk) begin
       if (allocated[e]) begin
         low_q <= g3_alloc_head;
@@ -309,10 +322,11 @@ module rpc_stream_table
             high_q <= next_plus[e];
           end
         end
-        if (advanced[e]) begin
-          if (negative[e]) begin
+        if (moved[e]) begin
+          if (negative[e] || jumped[e]) begin
             high_q <= new_head;
-          end else begin
+          end
+          if (!negative[e] || jumped[e]) begin
             low_q <= new_head;
           end
         end
@@ -489,6 +503,10 @@ module rpc_stream_table
   logic              next_above_next_plus;
   logic              at_next;
   logic              at_next_plus;
+  logic              at_line_plus;
+  logic              beyond_next;
+  logic              beyond_next_plus;
+  logic              older_jump;
 
   assign next_plus2 = next2 + {{(LINE_W-STRIDE_W){stride2[STRIDE_W-1]}}, stride2};
   assign head_below_head = line_at_or_past(negative2, head2, g2_line);
@@ -503,6 +521,12 @@ module rpc_stream_table
                                           : ($signed(line_less_stride) < $signed({2'b00, next2}));
   assign at_next = (g2_line == next2);
   assign at_next_plus = (line_less_stride[LINE_W-1:0] == next2);
+  assign beyond_next = !next_above_next && !at_next;
+  assign beyond_next_plus = !next_above_next_plus && !at_next_plus;
+
+  // an older get that jumps the stream at the end of G2 leaves head and next-issue both at its line plus the stride
+  assign older_jump = jump && same_stream;
+  assign at_line_plus = (g2_line == line_plus3);
 
   // the same choice as new_head, applied to the compare results
   assign head_below_advanced = line_plus_nearer ? head_below_line_plus
@@ -530,7 +554,7 @@ module rpc_stream_table
         adopt3 <= 1'b0;
         stale3 <= stale2;
         valid3 <= valid2;
-        issued3 <= issued2;
+        issued3 <= issued2 && !older_jump;
       end
     end else begin
       valid3 <= 1'b0;
@@ -545,14 +569,17 @@ module rpc_stream_table
   );
 
   // an adopted stream's window is empty, so its line plus the stride is set to next-issue and head can only move there
+  // a younger get on stride lies one stride after the allocating get, at the adopted next-issue, so it never jumps
   always_ff @(posedge g3_gclk) begin
     if (adopt_at_g2) begin
       line_plus3 <= g3_alloc_head;
       index3 <= target_index;
       negative3 <= g3_stride[STRIDE_W-1];
+      stride_match3 <= 1'b0;
       head_below3 <= 1'b0;
       next_above3 <= 1'b0;
       at_next3 <= (g2_line == g3_alloc_head);
+      beyond3 <= 1'b0;
       next3 <= g3_alloc_head;
       next_plus3 <= g3_alloc_head;
       gen3 <= alloc_gen;
@@ -560,10 +587,14 @@ module rpc_stream_table
       line_plus3 <= g2_line + {{(LINE_W-STRIDE_W){stride2[STRIDE_W-1]}}, stride2};
       index3 <= index2;
       negative3 <= negative2;
-      head_below3 <= (advance && same_stream) ? head_below_advanced : head_below_head;
-      next_above3 <= issued2 ? next_above_next_plus : next_above_next;
-      at_next3 <= issued2 ? at_next_plus : at_next;
-      next3 <= next2;
+      stride_match3 <= (g2_stride == stride2);
+      head_below3 <= older_jump ? head_below_line_plus
+                   : ((advance && same_stream) ? head_below_advanced : head_below_head);
+      next_above3 <= older_jump ? 1'b0 : (issued2 ? next_above_next_plus : next_above_next);
+      at_next3 <= older_jump ? at_line_plus : (issued2 ? at_next_plus : at_next);
+      beyond3 <= older_jump ? (head_below_line_plus && !at_line_plus)
+               : (issued2 ? beyond_next_plus : beyond_next);
+      next3 <= older_jump ? line_plus3 : next2;
       next_plus3 <= next_plus2;
       gen3 <= gen2;
     end
@@ -576,6 +607,12 @@ module rpc_stream_table
 
   for (genvar e = 0; e < N; e++) begin : g_check
     assign window_inverted[e] = valid[e] && (low[e] > high[e]);
+
+    // a jump steps no generation, retires nothing and leaves head and next-issue at the line plus the stride
+    assert property (@(posedge clk) disable iff (reset || !rst_n)
+                     $past(jumped[e] && !bumped[e]) |-> ((gen[e] == $past(gen[e])) && !retire[e]
+                                                         && (low[e] == $past(g3_alloc_head))
+                                                         && (high[e] == $past(g3_alloc_head))));
   end
 
   always_comb begin

@@ -158,6 +158,7 @@ module taiyi_rpc
   );
 
   // stream detector
+  logic [STRIDE_W-1:0] g2_stride;
   logic                g3_on_stride;
   logic [STRIDE_W-1:0] g3_stride;
   logic [LINE_W-1:0]   g3_alloc_head;
@@ -175,6 +176,7 @@ module taiyi_rpc
     .g2_window     (g2_window),
     .g3_train      (g3_train),
     .g3_source     (g3_source),
+    .g2_stride     (g2_stride),
     .g3_on_stride  (g3_on_stride),
     .g3_stride     (g3_stride),
     .g3_alloc_head (g3_alloc_head)
@@ -225,6 +227,7 @@ module taiyi_rpc
     .g2_valid           (g2_valid),
     .g2_line            (g2_line),
     .g2_source          (g2_source),
+    .g2_stride          (g2_stride),
     .g3_lookup          (g3_lookup),
     .g3_enabled         (g3_enabled),
     .g3_train           (g3_train),

@@ -1111,6 +1111,198 @@ module taiyi_rpc_tb;
     cfg_write(REG_DEPTH, 'h40);
   endtask
 
+  function automatic bit was_read(longint line);
+    return sb.lines.exists(line) && sb.lines[line].read_times.size() > 0;
+  endfunction
+
+  // A consumer that starts cold with one get a cycle stays level with its stream, and each get past next-issue jumps
+  // the stream without a generation step. A re-allocation at every second get instead wraps the generation within
+  // 512 gets and clears every line-valid flop, so the keeper's buffered lines must still hit after 700 gets, no read
+  // of the consumer may be retired, and once the consumer slows to one get every 2 cycles its gets must hit again.
+  // Credits are withheld while the consumer passes the keeper's slots, because its own issues there would clear them.
+  task automatic full_rate_consumer();
+    int consumer;
+    int keeper;
+    int burst;
+    int slow;
+    int start_counts[4];
+    int end_counts[4];
+    int ids[$];
+    int id;
+    int burst_hits;
+    int slow_hits;
+    int late_misses;
+    int streams;
+    int reads_before;
+    int reads_out_of_order;
+    longint first;
+    longint keeper_first;
+    longint accepted_start;
+    longint certain_before;
+    longint last_read_t;
+    longint line;
+    consumer = 68;
+    keeper = 71;
+    burst = 700;
+    slow = 120;
+    cfg_write(REG_CTRL, 0);
+    cfg_write(REG_CTRL, 1);
+    credits_normal();
+    sb.check_certain_hits = 1;
+
+    // a fixed host latency returns the completions in issue order, so with a stride of 1 no fill waits long enough
+    // to hold G1, and every get of the burst can be taken in the cycle after the one before
+    host.latency_min = 16;
+    host.latency_max = 16;
+
+    // consumer lines start at slot 0, the keeper holds slots 408 to 455
+    first = 'h3000;
+    keeper_first = 'h2010;
+    cfg_write(REG_DEPTH, 48);
+    train(keeper, keeper_first, 1, 2);
+    idle_wait();
+    wait_reads(keeper, 48, 2000, "full rate: keeper stream");
+    core_wait(60);
+    for (int k = 3; k < 8; k++) begin
+      get_watched(keeper, line_of(keeper, keeper_first + k), id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      expect_watched(ids[i], ST_HIT, sb.current_version(line_of(keeper, keeper_first + 3 + i)),
+                     $sformatf("full rate: keeper line %0d before the consumer", 3 + i));
+    ids.delete();
+    cfg_write(REG_DEPTH, 32);
+    core_wait(60);
+
+    for (int r = 0; r < 4; r++)
+      cfg_read(REG_HIT_COUNT + r, start_counts[r]);
+    cfg_read(REG_STREAM_COUNT, streams);
+    certain_before = sb.certain_expected;
+    reads_before = sb.reads_of(consumer);
+
+    // one get a cycle, then one every 2 cycles without a pause
+    paced_source = consumer;
+    paced_cycles = 1;
+    paced_gets = 0;
+    paced_off = 0;
+    accepted_start = rx.accepted + rx.queue.size();
+    for (int i = 0; i < burst + slow; i++) begin
+      int offset;
+      id = new_id();
+      sb.watched[id] = 1;
+      ids.push_back(id);
+      offset = rng.range(0, 63);
+      rx.push(get_desc(consumer, line_of(consumer, first + i), offset, rng.range(1, 64 - offset), id, noise()),
+              i < burst ? 0 : 1);
+    end
+    while (rx.accepted < accepted_start + 280)
+      core_wait(1);
+    credits_stop();
+    while (rx.accepted < accepted_start + 480)
+      core_wait(1);
+    credits_normal();
+    while (rx.accepted < accepted_start + burst)
+      core_wait(1);
+    paced_source = -1;
+    idle_wait();
+
+    // the stream fills its window ahead of the last get, then every read completes
+    core_wait(100);
+    for (int n = 0; n < 2000 && (host.outstanding() > 0 || host.presenting); n++)
+      core_wait(1);
+    core_wait(10);
+    for (int r = 0; r < 4; r++)
+      cfg_read(REG_HIT_COUNT + r, end_counts[r]);
+
+    burst_hits = 0;
+    slow_hits = 0;
+    late_misses = 0;
+    foreach (ids[i]) begin
+      checked();
+      if (!sb.watched_status.exists(ids[i])) begin
+        fail($sformatf("full rate: no response to get %0d of the consumer", i));
+        continue;
+      end
+      if (sb.watched_status[ids[i]] == ST_HIT) begin
+        if (i < burst)
+          burst_hits++;
+        else
+          slow_hits++;
+      end else if (i >= burst + slow - 60) begin
+        late_misses++;
+      end
+      sb.watched_status.delete(ids[i]);
+      sb.watched_version.delete(ids[i]);
+    end
+
+    // the jump at the fifth get takes next-issue past line 4 while line 3 is issued, and then one line is issued a
+    // cycle until the credits run out
+    checked(2);
+    if (!was_read(line_of(consumer, first + 3)) || was_read(line_of(consumer, first + 4)))
+      fail("full rate: the consumer's stream did not read line 3 and skip line 4 at the jump of the fifth get");
+    for (int i = 5; i < 250; i++)
+      if (!was_read(line_of(consumer, first + i))) begin
+        fail($sformatf("full rate: the consumer's stream did not read line %0d while it had credits", i));
+        break;
+      end
+
+    // one life: every line read at most once, in line order, and never in the keeper's slots
+    reads_out_of_order = 0;
+    last_read_t = -1;
+    for (int i = 0; i < burst + slow + 32; i++) begin
+      line = line_of(consumer, first + i);
+      if (!was_read(line))
+        continue;
+      checked();
+      if (sb.lines[line].read_times.size() > 1 || sb.lines[line].read_times[0] <= last_read_t)
+        reads_out_of_order++;
+      last_read_t = sb.lines[line].read_times[$];
+      if (i % 512 >= 408 && i % 512 < 456)
+        fail($sformatf("full rate: the consumer read line %0h in a slot of the keeper", line));
+    end
+
+    $display("full rate consumer: %0d gets one a cycle (%0d not 1 cycle after the one before, %0d hits), %0d gets 2 cycles apart (%0d hits, %0d misses in the last 60),",
+             paced_gets, paced_off, burst_hits, slow, slow_hits, late_misses,
+             " %0d reads, %0d fills, %0d certain hits", end_counts[2] - start_counts[2], end_counts[3] - start_counts[3],
+             sb.certain_expected - certain_before);
+    checked(8);
+    if (paced_gets != burst || paced_off != 0)
+      fail($sformatf("full rate: %0d of %0d gets of the burst were not accepted 1 cycle after the one before", paced_off,
+                     paced_gets));
+    if (end_counts[0] - start_counts[0] + end_counts[1] - start_counts[1] != burst + slow)
+      fail($sformatf("full rate: HIT_COUNT and MISS_COUNT rose by %0d and %0d for %0d gets",
+                     end_counts[0] - start_counts[0], end_counts[1] - start_counts[1], burst + slow));
+    if (end_counts[3] - start_counts[3] != end_counts[2] - start_counts[2])
+      fail($sformatf("full rate: %0d fills for %0d reads, so reads of the consumer's stream were retired",
+                     end_counts[3] - start_counts[3], end_counts[2] - start_counts[2]));
+    if (end_counts[2] - start_counts[2] != sb.reads_of(consumer) - reads_before)
+      fail($sformatf("full rate: ISSUE_COUNT rose by %0d for %0d reads of the consumer", end_counts[2] - start_counts[2],
+                     sb.reads_of(consumer) - reads_before));
+    if (reads_out_of_order != 0)
+      fail($sformatf("full rate: %0d lines of the consumer read twice or out of line order", reads_out_of_order));
+    if (sb.sources[consumer].recent_reads[$] != line_of(consumer, first + burst + slow - 1 + 32))
+      fail($sformatf("full rate: last read %0h, expected %0h (DEPTH lines past the last get)",
+                     sb.sources[consumer].recent_reads[$], line_of(consumer, first + burst + slow - 1 + 32)));
+    if (late_misses != 0)
+      fail($sformatf("full rate: %0d of the last 60 gets 2 cycles apart missed", late_misses));
+    if (sb.certain_expected - certain_before < 60)
+      fail($sformatf("full rate: the model expected only %0d certain hits", sb.certain_expected - certain_before));
+    expect_reg(REG_STREAM_COUNT, streams + 1, 'h3f, "full rate: one more stream");
+
+    // lines that the keeper buffered before the burst
+    ids.delete();
+    for (int k = 8; k < 24; k++) begin
+      get_watched(keeper, line_of(keeper, keeper_first + k), id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      expect_watched(ids[i], ST_HIT, sb.current_version(line_of(keeper, keeper_first + 8 + i)),
+                     $sformatf("full rate: keeper line %0d after the consumer", 8 + i));
+    host.latency_min = 8;
+    host.latency_max = 20;
+    cfg_write(REG_DEPTH, 'h40);
+  endtask
+
   // detector and stream table ordering: interleaved sources, snoops in every get stage, overtaking, replacement
 
   task automatic expect_first_reads(int s, longint first, int stride, int count, string what);
@@ -2536,9 +2728,10 @@ module taiyi_rpc_tb;
       "workload": test_workload();
       "latency": test_latency();
       "snoop": begin
-        if (part == "wrap")
+        if (part == "wrap") begin
           test_snoop_wrap();
-        else
+          full_rate_consumer();
+        end else
           test_snoop_race();
       end
       "protocol": test_protocol();
