@@ -240,8 +240,9 @@ sources interleave.
 Stream state is found by source at G1 and checked at G3 against the stream as it stands in that cycle. What the get
 does to its source's stream is decided by the first row of the table below that applies. A get is on stride as the
 detector defines it in the Taiyi-RPC interface, and it is on its stream's stride when the stride learned for its source
-also equals the stream's. Behind and beyond are taken in the direction of the stride, so they are mirrored for a
-negative stride.
+also equals the stream's. The two strides are compared at G2, where both are known, and the result is registered for
+G3, which keeps the compare off the paths into the stream table's window gates. Behind and beyond are taken in the
+direction of the stride, so they are mirrored for a negative stride.
 
 .. list-table:: Stream decision at G3
    :header-rows: 1

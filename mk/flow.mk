@@ -72,7 +72,7 @@ PLACE_HASH = $(call content_hash,$(PLACE_INPUTS),$(FLOORPLAN_HASH) $(call config
 CTS_HASH = $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH) $(call config_until,global route))
 GRT_HASH = $(call content_hash,$(GRT_INPUTS),$(CTS_HASH) $(call config_until,detailed route))
 ROUTE_HASH = $(call content_hash,$(ROUTE_INPUTS),$(GRT_HASH) $(call config_until,finishing))
-ECO_HASH = $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH))
+ECO_HASH = $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_ROUND))
 FIX_HASH = $(call content_hash,$(FIX_INPUTS),$(ECO_HASH) $(ECO_FIX))
 FINAL_HASH = $(call content_hash,$(FINAL_INPUTS),$(FIX_HASH))
 
@@ -173,7 +173,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/5_1_
 # a pin without access point. a second round of the same repair on its database stopped
 # on nets whose fresh global route misses a pin (RSZ-0074), so the stage after it
 # estimates no net.
-ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0
+ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0 SLEW_MARGIN=10
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
@@ -186,9 +186,10 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcel
 
 # the fix stage times the eco's routed database on its extracted parasitics and swaps
 # cells for their twins of another threshold voltage, which moves no cell and no wire:
-# tree drivers with a slow pin to the super-low one, the clock buffer over the
-# earliest port registers to the regular one, cells on the paths below the setup
-# target to faster ones, and cells on the paths below the hold target to slower ones.
+# tree drivers with a slow pin to the super-low one, clock buffers over early port
+# registers to the regular one and over late ones to the super-low one, cells on the
+# paths below the setup target to faster ones, and cells on the paths below the hold
+# target to slower ones.
 ECO_FIX = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_5_fix \
 	ECO_FIX_CLOCK_SLEW=58 ECO_FIX_PORT_MARGIN=8 ECO_FIX_SETUP_TARGET=10 ECO_FIX_HOLD_FLOOR=0 ECO_FIX_HOLD_TARGET=6 \
 	ECO_FIX_STEPS=60

@@ -146,6 +146,12 @@ repair_around_broken_nets {repair_timing -setup -setup_margin $::env(SETUP_SLACK
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 repair_around_broken_nets {repair_timing -hold -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose}
 set_dont_use $::env(DONT_USE_CELLS)
+
+# slew and load once more
+# the setup repair removes buffers, and the jump-rule trial had 15 data pins at 320
+# to 335 ps after its eco. the round's slew margin covers the gap between the global
+# route estimate of a changed net and its routed wire.
+repair_around_broken_nets repair_design_helper
 foreach name $held {
     unset_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
 }

@@ -185,50 +185,89 @@ proc clock_parents {pin} {
     return $parents
 }
 
-# the lowest buffer that every early port register shares is swapped to the regular
-# threshold voltage, which delays its subtree and keeps its place and wires
-foreach clock_name {clk_core clk_snp} {
-    set bound [expr {0.05 * [get_property [get_clocks $clock_name] period] - $::env(ECO_FIX_PORT_MARGIN)}]
-    for {set step 0} {$step < 6} {incr step} {
-        lassign [port_spread $clock_name] mean offsets
-        utl::info FLW 974 [format "%s: mean arrival %.1f ps, port registers from %.1f to %.1f ps of it" \
-            $clock_name $mean [lindex $offsets 0 1] [lindex $offsets end 1]]
-        set early [lmap entry $offsets {expr {[lindex $entry 1] < -$bound ? [lindex $entry 0] : [continue]}}]
-        if {[llength $early] == 0} {
-            break
+# early port registers are slowed by swapping clock buffers above them to the regular
+# threshold voltage, and late ones sped up by swapping those to the super-low one,
+# which keeps every cell's place and wires. under a clock gate the buffer nearest the
+# gate is taken first, since the registers of one gate are early or late together.
+# on the ungated tree the buffer nearest the register is taken, since the higher
+# buffers there clock most of the block.
+proc under_gate {pin} {
+    set top [lindex [clock_parents $pin] end]
+    if {$top eq ""} {
+        set net [get_nets -of_objects $pin]
+    } else {
+        set net [get_nets -of_objects [get_pins -of_objects $top -filter "direction == input"]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    return [expr {[llength $driver] == 1 && [get_property [get_cells -of_objects $driver] is_clock_gate]}]
+}
+
+proc buffers_to_swap {pins vt} {
+    set chosen {}
+    foreach pin $pins {
+        set parents [clock_parents $pin]
+        if {[under_gate $pin]} {
+            set parents [lreverse $parents]
         }
-        set common [clock_parents [lindex $early 0]]
-        foreach pin [lrange $early 1 end] {
-            set parents [clock_parents $pin]
-            set common [lmap inst $common {expr {$inst in $parents ? $inst : [continue]}}]
-        }
-        set chosen ""
-        foreach inst $common {
-            if {[string match *_ASAP7_75t_L [get_property $inst ref_name]]} {
-                set chosen $inst
+        foreach inst $parents {
+            set master [get_property $inst ref_name]
+            if {[string match *_ASAP7_75t_L $master] && [get_lib_cells -quiet */[twin $master $vt]] ne ""} {
+                if {[get_full_name $inst] ni [lmap chosen_inst $chosen {get_full_name $chosen_inst}]} {
+                    lappend chosen $inst
+                }
                 break
             }
         }
-        if {$chosen eq ""} {
-            utl::warn FLW 975 "[llength $early] early port registers of $clock_name share no buffer left to slow down"
+    }
+    return $chosen
+}
+
+foreach clock_name {clk_core clk_snp} {
+    set bound [expr {0.05 * [get_property [get_clocks $clock_name] period] - $::env(ECO_FIX_PORT_MARGIN)}]
+    for {set step 0} {$step < 12} {incr step} {
+        lassign [port_spread $clock_name] mean offsets
+        set earliest [lindex $offsets 0 1]
+        set latest [lindex $offsets end 1]
+        utl::info FLW 974 [format "%s: mean arrival %.1f ps, port registers from %.1f to %.1f ps of it" \
+            $clock_name $mean $earliest $latest]
+        set early [lmap entry $offsets {expr {[lindex $entry 1] < -$bound ? [lindex $entry 0] : [continue]}}]
+        set late [lmap entry $offsets {expr {[lindex $entry 1] > $bound ? [lindex $entry 0] : [continue]}}]
+        if {[llength $early] > 0} {
+            set pins $early
+            set vt R
+        } elseif {[llength $late] > 0} {
+            set pins $late
+            set vt SL
+        } else {
             break
         }
-        set master [get_property $chosen ref_name]
-        replace_cell $chosen [twin $master R]
-        set latest [lindex [lindex [port_spread $clock_name] 1] end 1]
-        if {[worst min] < $hold_floor || $latest > max($bound, [lindex $offsets end 1])} {
-            replace_cell $chosen $master
-            utl::warn FLW 976 "[get_full_name $chosen] at the regular threshold voltage breaks hold or the late bound, left as $master"
+        set chosen [buffers_to_swap $pins $vt]
+        if {[llength $chosen] == 0} {
+            utl::warn FLW 975 "[llength $pins] port registers of $clock_name outside the bound have no buffer left to swap"
             break
         }
-        utl::info FLW 977 "[llength $early] early port registers: [get_full_name $chosen] swapped to [twin $master R]"
+        set masters [lmap inst $chosen {get_property $inst ref_name}]
+        foreach inst $chosen master $masters {
+            replace_cell $inst [twin $master $vt]
+        }
+        set after [lindex [port_spread $clock_name] 1]
+        set new_earliest [lindex $after 0 1]
+        set new_latest [lindex $after end 1]
+        if {[worst min] < $hold_floor || $new_latest > max($bound, $latest) || $new_earliest < min(-$bound, $earliest)} {
+            foreach inst $chosen master $masters {
+                replace_cell $inst $master
+            }
+            utl::warn FLW 976 "[llength $chosen] clock buffers of $clock_name at $vt break hold or the other bound, left as they were"
+            break
+        }
+        utl::info FLW 977 "[llength $pins] port registers of $clock_name outside the bound: [llength $chosen] clock buffers swapped to $vt, [join [lmap inst $chosen {get_full_name $inst}] { }]"
     }
 }
 
 # setup by threshold voltage
-# the worst endpoint's path is taken one at a time. the six cells on it with the
-# slowest output slews are tried at the faster threshold voltages, until one change
-# brings the endpoint to the target. the change that gains most stays, if it makes no
+# the worst endpoint's path is taken one at a time. the twelve cells on it with the
+# slowest output slews, the launching register included, are tried at the faster
+# threshold voltages, until one change brings the endpoint to the target. the change that gains most stays, if it makes no
 # endpoint worse than the worst before and no hold slack worse than the floor.
 proc faster {master} {
     regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
@@ -274,14 +313,14 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
         set inst [get_cells -of_objects $pin]
         lappend stages [list $inst [get_property $pin slew_max]]
     }
-    set stages [lrange [lsort -real -decreasing -index 1 $stages] 0 5]
+    set stages [lrange [lsort -real -decreasing -index 1 $stages] 0 11]
 
     set best ""
     set best_slack $now
     foreach stage $stages {
         set inst [lindex $stage 0]
         set master [get_property $inst ref_name]
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} $master]} {
+        if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} {
             continue
         }
         foreach name [faster $master] {

@@ -184,6 +184,13 @@ foreach pass {1 2} {
     utl::info FLW 949 "[split_slow_clock_nets $split_master $::env(CLOCK_SLEW_TARGET)] slow tree nets split"
 }
 
+# a split buffer is a BUFx12 and can be slow on its own net (105 ps on the jump-rule
+# trial's tree), so the drivers are sized once more after the splits.
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    utl::info FLW 946 "[size_clock_drivers $next_size $::env(CLOCK_SLEW_TARGET)] clock drivers sized up"
+}
+
 # constraints with the tree built
 # port budgets count from the mean clock arrival, which the SDC reads from the tree
 # once clock_tree_built is set.
