@@ -526,3 +526,14 @@ until a run reaches global and detailed routing.
      - 0 route markers; drc passes (131 of 651 windows)
      - 17,841 um2
      - 123,459 cells without fill
+   * - full_13 (record: full_13_jump_rule.rst)
+     - commits d24ff52 (stream jump, stride compare registered at G2) and f0b14a3 (flow margins), every stage rebuilt
+     - GDS, make signoff: SIGNOFF PASS, every own check passed
+     - +10.0 ps (-13.2 ps before the fix stage, -114.2 ps before the ECO)
+     - 0
+     - met (not read apart)
+     - met at every corner, worst +5.9 ps at FF
+     - 0 (1,150,560 um)
+     - 0 route markers after the ECO's second route attempt; drc passes (131 of 651 windows)
+     - 17,841 um2
+     - 123,126 cells without fill

@@ -17,28 +17,24 @@ blockage during global placement. runs/taiyi_rpc_full_09_routed.png is the route
 
 ## Status
 
-The block is **signed off by the `signoff` command**, and the committed files rebuild it. On commit ad7671f
-`make signoff` rebuilt the ECO, fix and finishing stages on full_10's routed database and ended
+The block is **signed off by the `signoff` command**, and the committed files rebuild it. On commit f0b14a3,
+with the stream jump that closes review row O1 in the RTL, `make signoff SIGNOFF_RECORD=--record` ended
 `SIGNOFF PASS taiyi_rpc: 28 passed` in both modes at every corner, with every own check passed and signoff/pending
-empty (full_12, runs/full_12_eco_route_hold.rst, runs/excerpts/full_12_signoff.txt). The lock check ran in the same
-run and passed, and the run renewed runs/signoff.csv. full_12 differs from full_10 in two flow changes. The ECO's
-detailed route runs in a process of its own and is run again after a stop on a pin without an access point. On
-full_10's database it did not stop and wrote full_10's ECO database byte for byte. The fix stage now also brings
-hold up to 6 ps by swapping two launching flops to RVT, so hold at FF went from +1.6 ps to +6.75 ps. The stages
-before the ECO are full_10's: on commit 98248ad, in a fresh clone with no build folder, `make signoff` rebuilt every
-stage from the derived platform and synthesis to GDS and ended `SIGNOFF PASS taiyi_rpc: 28 passed`, with every own
-check passed (full_10, runs/full_10_clean_rebuild.rst), and the commits since change no input of those stages. The
-project's own checks passed in full_12: the scan shift and four-state simulations, the SLVT share, the starting
-utilization, both layer checks and the clock slew at every tree pin in both modes at every corner. The margins
-other than hold are still thin: setup +10.0 ps at SS, port skew 50.2 ps against 58.8 ps, and the slowest clock pin
-59.7 ps at SS against 60 ps. `signoff run --release` on full_12's databases (commit e1d9729) ended
-`SIGNOFF PASS taiyi_rpc: 29 passed`, its record check matching the 18 figures of runs/signoff.csv
-(runs/excerpts/full_12_release.txt). The commits after ad7671f change only documents, run records,
-runs/signoff.csv and a comment in mk/flow.mk.
+empty (full_13, runs/full_13_jump_rule.rst, runs/excerpts/full_13_signoff.txt). The lock check ran in the same run
+and passed, and the run renewed runs/signoff.csv. Every stage of full_13 was built from synthesis to GDS by
+`make final` in a clone of commit f0b14a3, on 8 threads, and the checkout took over that build folder, so this
+`make signoff` found every stage up to date and ran the sign-off command and the own checks on it. The own checks
+passed: the scan shift and four-state simulations, the SLVT share, the starting utilization (46.29%), both layer
+checks and the clock slew at every tree pin in both modes at every corner.
 
-A trial of the stream jump that would close review row O1 (full_11, runs/full_11_jump_rule_trial.rst) passed the
-models, the bench and the formal checks in a clone, but its layout missed setup by 9.0 ps, hold by 4.1 ps at FF,
-data slew, port skew and clock slew, so its RTL is not in the repository.
+full_13 differs from full_12 in the RTL of the stream table and detector (the jump, with its stride compare
+registered at G2) and in five flow changes that widen the margins which the trial of the jump (full_11,
+runs/full_11_jump_rule_trial.rst) had missed. The tree stage sizes its drivers to 45 ps and sizes them again after
+splitting slow nets, the ECO repairs slew once more after its timing repairs with a 10% margin, and the fix stage
+balances port registers on both sides and tries more cells per setup path. Against full_12, the slowest clock pin
+went from 58.1 to 54.9 ps at TT (59.7 to 56.6 ps at SS), the worst data slew from 317.2 to 288.6 ps, and clk_snp port skew from 29.2 to
+44.9 ps (limit 83.4 ps). Setup (+10.0 ps), clk_core port skew (50.3 ps against 58.8 ps) and hold (+5.9 ps at FF)
+stay at the fix stage's targets.
 
 The steps that led there:
 
@@ -71,77 +67,80 @@ The steps that led there:
   0.50, with more detours and -1.7 ns of routed setup slack) and full_08 (`SIGNOFF FAIL` on setup -11.3 ps and a
   port skew of 58.9 ps against 58.8 ps, clock slew 63.7 ps at SS).
 
-RTL freeze is declared at commit ca585cb (the RTL as it stands in rtl/), and coverage is part of CI.
-Later RTL changes need a report, a review row or a failing test as their reason. The RTL changes before the freeze
-are recorded in runs/place_04_rtl_timing.rst.
+RTL freeze is declared at commit ca585cb, and coverage is part of CI. Later RTL changes need a report, a review
+row or a failing test as their reason. The RTL changes before the freeze are recorded in
+runs/place_04_rtl_timing.rst. The RTL changed once after the freeze, at commit d24ff52, for review row O1: the
+stream jump in `rpc_stream_table` and the detector's G2 stride as a new output of `rpc_detector`, with the bench
+case of a consumer at one get a cycle, which fails on the frozen RTL, as its test.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_12 (the same in full_10) |
+| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_13 (the same in full_12) |
 | fill bytes per cycle, same window | at least 64 | 64 | same run |
 | hit latency, uncontended | at most 7 cycles | 5 | bench run `+test=latency +seed=2`, same check |
-| coverage, lines and branches | 90% | 100% of lines (698), 99.7% of branches (307 of 308, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_12 (the same in full_10) |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 18 of 20; `make formal` proves one survivor equivalent, and the other at the response port for resets of three edges or more | sign-off mutants check in `make signoff` on full_12 (the same in full_10) |
+| coverage, lines and branches | 90% | 100% of lines (706), 99.7% of branches (325 of 326, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_13 |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor (the `adopt3` reset value inverted) is proved equivalent by `make formal` on commit d24ff52 | sign-off mutants check in `make signoff` on full_13 (full_12 drew another set: 18 of 20) |
 | clk_core setup at SS, global placement (stage target -59 ps) | 0 at sign-off | -82.3 ps, 51 endpoints on the issue arbiter (full_03: -11.1 ps) | full_04 placement, the same in full_05 |
 | clk_core setup at SS after one placement-stage repair (stage target -59 ps) | 0 at sign-off | +0.1 ps (10 cells resized, 1 buffer) | `make place-repair` on full_05 (runs/excerpts/full_05_place_repair.txt) |
 | clk_snp setup at SS, global placement (stage target -83 ps) | 0 at sign-off | +578.8 ps | full_04 placement, the same in full_05 |
 | clk_core setup and hold after the clock tree | 0 at sign-off | setup +7.9 ps at SS, hold -54.6 ps at SS (27 endpoints) and -58.9 ps at FF (169), placement parasitics; full_04: -5.1 ps, 140 and 470 endpoints | full_05 (runs/excerpts/full_05_cts.txt) |
-| global route overflow | 0 | 0 on every layer, 1,147,618 um, 5 rounds of congestion repair (full_05 with the tree's double-spacing rule: 56 rounds, 1,198,410 um) | full_08 (runs/excerpts/full_08_tree_route.txt) |
-| detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's route; 45 detoured nets (full_05: 166); the fix stage routes nothing | full_08 (runs/excerpts/full_08_tree_route.txt, full_08_eco.txt) |
-| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_08: -11.3 ps on 4 endpoints), hold +6.75 ps at FF (full_10: +1.6 ps) and +25.1 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_12 (runs/excerpts/full_12_signoff.txt) |
-| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 317.2 ps against 320 ps at SS) | `make signoff` on full_12 (the same in full_10) |
-| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 59.7 ps at SS, 58.1 ps at TT, 59.0 ps at FF, at `u_ort.g_entry[30].word[17]/CLK`, in both modes (full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_12 (the same in full_10); sign-off's clocks check: 58.1 ps at TT |
-| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.2 ps on clk_core and 29.2 ps on clk_snp at SS in func (full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_12 (the same in full_10) |
-| starting utilization | 46% | 46.44% at floorplan (scripts/check_utilization.tcl, taps counted) | `make signoff` on full_12 (the same in full_10) |
+| global route overflow | 0 | 0 on every layer, 1,150,560 um (full_08: 1,147,618 um in 5 rounds of congestion repair; full_05 with the tree's double-spacing rule: 56 rounds, 1,198,410 um) | full_13 (runs/full_13_jump_rule.rst), full_08 (runs/excerpts/full_08_tree_route.txt) |
+| detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's second route attempt; 40 detoured nets (full_08: 45, full_05: 166); the fix stage routes nothing | full_13 (runs/full_13_jump_rule.rst) |
+| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_12: +10.0 ps, full_08: -11.3 ps on 4 endpoints), hold +5.9 ps at FF (full_12: +6.75 ps) and +23.2 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_13 (runs/excerpts/full_13_signoff.txt) |
+| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 288.6 ps against 320 ps at SS; full_12: 317.2 ps) | `make signoff` on full_13 |
+| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 56.6 ps at SS, 54.9 ps at TT, 55.7 ps at FF, at `u_stream_table.g_entry[10].high_q[19]/CLK`, in both modes (full_12: 59.7, 58.1 and 59.0 ps; full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_13; sign-off's clocks check: 54.9 ps at TT |
+| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.3 ps on clk_core and 44.9 ps on clk_snp at SS in func (full_12: 50.2 and 29.2 ps, full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_13 |
+| starting utilization | 46% | 46.29% at floorplan (scripts/check_utilization.tcl, taps counted; full_12: 46.44%) | `make signoff` on full_13 |
 | placed instances | about 50,000 (plan's estimate) | 107,935 after global placement | full_04 |
-| SLVT share of cells | at most 28% | 0.92% (1,140 of 123,459) | scripts/check_slvt.tcl in `make signoff` on full_12 (the same in full_10) |
-| static IR drop per rail | at most 3% | 1.95% VDD, 1.58% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_12 (the same in full_10) |
-| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,570 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_12 (the same in full_10) |
-| scan shift through every chain, four-state control outputs after reset | pass | 19,149 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_12 (the same in full_10) |
-| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 49,963 markers in 15 rules that stock blocks break too, not judged) | `make signoff` on full_12 (the same in full_10) |
-| LVS and routing rules | clean | pass (0 shorts, 0 of 123,914 nets open) | `make signoff` on full_12 (the same in full_10) |
+| SLVT share of cells | at most 28% | 1.13% (1,388 of 123,126) | scripts/check_slvt.tcl in `make signoff` on full_13 |
+| static IR drop per rail | at most 3% | 1.97% VDD, 1.64% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_13 |
+| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,540 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_13 |
+| scan shift through every chain, four-state control outputs after reset | pass | 19,151 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_13 |
+| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 53,366 markers in 14 rules that stock blocks break too, not judged) | `make signoff` on full_13 |
+| LVS and routing rules | clean | pass (0 shorts, 0 of 123,602 nets open) | `make signoff` on full_13 |
 
 The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes, on b345c0c in
-44 minutes, on 98248ad in 31 minutes, on 893179e in 34 minutes, on 14eb7b1 in 37 minutes and on e1d9729 in 32 minutes
-(each beside a sign-off or flow run, with no failed step).
+44 minutes, on 98248ad in 31 minutes, on 893179e in 34 minutes, on 14eb7b1 in 37 minutes, on e1d9729 in 32 minutes
+and on f0b14a3 in 34 minutes (each beside a sign-off or flow run, with no failed step).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
-runs with no error found, at commit 7c9082b); the RTL at full size; the reference model and testbench (12 runs);
-coverage and mutants in CI; formal equivalence of the two mutant survivors (`make formal`); the constraints of both
+runs with no error found, last at commit d24ff52 in 166 to 244 s each); the RTL at full size; the reference model and testbench (12 runs);
+coverage and mutants in CI; formal equivalence of the mutant survivors (`make formal`, all 7 tasks as expected
+at commit d24ff52); review row O1, closed by the stream jump; the constraints of both
 modes; the derived M1-M7 platform; the flow through placement, the clock tree, global and detailed route, ECO, the
 fix stage and GDS; the CI checks below; the project's own check scripts,
 each seen to fail on a planted fault (scan shift simulation, four-state simulation, SLVT share, utilization, layer
 checks, clock slew, floorplan check); sign-off, `SIGNOFF PASS` with every own check passing in a `make signoff`
-from an empty build folder (full_10) and again on the ECO and later stages of full_12; the hand-off views
+from an empty build folder (full_10), on the ECO and later stages of full_12, and on full_13, built from synthesis
+with the stream jump; the hand-off views
 (`make handoff`), written from full_12's final database on the frozen RTL: GDS, DEF, netlist,
 SPEF, SDC, a timing model per corner, each in a session of its own, and the abstract with the top's M7 tracks open.
 
 Open:
-- The margins are thin (setup +10.0 ps, the slowest clock pin 0.3 ps under its limit, port skew 8.6 ps under it,
-  worst data slew 2.8 ps under it). The leaf nets of the outstanding-read table in the north band run about 100 um on
-  M2 and M3, so their far pins stay wire-limited until the tree is built again with shorter leaves there. The
-  trial of full_11 missed each of these after a change of one unit's RTL, so the tree needs more margin before the
-  next RTL change.
-- Routing: 45 nets of full_08's routed database are still detoured (FLW-0955), and full_09, full_10 and full_12 keep its wires.
+- The margins are still small on three figures: setup +10.0 ps and clk_core port skew 50.3 ps against 58.8 ps, both
+  at the fix stage's targets, and hold +5.9 ps at FF on an input path of the completion link
+  (`cpl_data[33]` to `u_fill.cpl_q_data[33]`). The clock and data slews have 3.4 ps (at SS) and 31 ps left (full_13).
+- Routing: 40 nets of full_13's routed database are detoured (FLW-0955), against 45 on full_08 to full_12.
 - Clock skew of the gated trees: clk_core sinks 263 to 666 ps after the tree (full_05 and full_08 build the same
-  tree). The hold repair of the tree stage left 16,681 HB delay cells on full_05.
+  tree), not measured again on full_13. The tree stage's own repair left setup at -18.4 ps and hold at -64.8 ps on
+  placement parasitics on full_13, which the ECO and the fix stage then closed.
 - The ECO's detailed route stops on pins of untouched flops without an access point (DRT-1231), so it routes every
   scan input and test input net again, and after a stop it takes away the wires of that pin's cell and routes
-  again in a new process, up to three times. The cause of the stops was not found. On the trial of full_11 the
-  route stopped once and the second attempt converged to 0 violations. full_09, full_10 and full_12 never stop. A router run
+  again in a new process, up to three times. The cause of the stops was not found. On full_11 and full_13 the route
+  stopped once and the second attempt converged to 0 violations. full_09, full_10 and full_12 never stop. A router run
   on a few changed nets in the fix stage's first version stopped on the same error and left 198 violations, and
   the fix stage routes nothing.
-- Review row O1 is only partly fixed: a consumer with one get a cycle still re-allocates its stream at every
-  second get, and every 256 re-allocations clear every line-valid flop. The jump rule that closes it was tried in
-  full_11 and is not in the repository, because that layout missed sign-off. Its worst setup paths ended at
-  window gate enables, to which the jump adds a term that can be shortened by registering its stride compare at G2.
 - The placed instance count is more than twice the plan's estimate, because the stream table's per-stream adders
   and window comparators are larger than planned.
 
 Known weaknesses:
 - The testbench cannot catch the mutants `adopt3` reset value inverted and `u_hit.reset` stuck at 0. `make formal`
   proves the first equivalent by k-induction, and the second equivalent at the response port for resets of three
-  edges or more (the interface asks for 16). With a two-edge reset the second gives a spurious response.
+  edges or more (the interface asks for 16). With a two-edge reset the second gives a spurious response. full_13's
+  draw held only the first, full_12's both.
+- The fix stage's setup step may swap a clock buffer that lies on the launching side of a path, after the port
+  registers have been balanced, and the port spread is not read again after it. Tried on full_11's ECO database, it
+  swapped `clock_split_13` this way. On full_13 it swapped none, and sign-off read the port skew at 50.3 ps.
 - The sign-off bench check takes about 80 s on a loaded machine against the bench's budget of 40 s. The 12 runs
   take about 2.4 s. The rest is the Verilator build.
 - The four-state simulation checks the `rsp_hdr` status field only while `rsp_valid` is high, since the response
