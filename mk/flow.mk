@@ -47,7 +47,7 @@ FIX_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco_fix.tcl detours.tcl)
 FINAL_INPUTS = $(FLOW_CONFIG)
 
 # stages are keyed on the content of their inputs, not on dates, because the checkout
-# is laid anew each session while build/ survives. each stage has a stamp file that
+# can be cloned afresh while build/ survives. each stage has a stamp file that
 # holds a hash of its inputs and of the stage before it, and is rewritten only when
 # that changes. A missing input is an error, never an empty hash.
 content_hash = $(strip $(foreach file,$(1),$(if $(wildcard $(file)),,$(error missing flow input $(file)))) \

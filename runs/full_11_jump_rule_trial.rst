@@ -137,3 +137,6 @@ already thin on full_09. They need a tree built with more margin, which takes se
 
 The change was therefore not committed, and review row O1 stays partly fixed. The ECO route in a process of its own
 was kept, and full_12 rebuilt the ECO and later stages of full_10 with it (runs/full_12_eco_route_hold.rst).
+
+The thirteenth pass (runs/full_13_jump_rule.rst) took the jump into the design with the stride compare registered at
+G2 and with wider flow margins, and passed sign-off.

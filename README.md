@@ -13,7 +13,7 @@ The picture is the fourth full pass (runs/full_04_fourth_pass.rst) at global pla
 passes reproduced cell for cell: the eight data macros as four slice pairs around their channels, the two tag macros
 mirrored as a ninth column with their pins east, the history macro in the south-east corner, and the M7 straps of the
 eight bump columns. The channel of slice 3, the fourth from the west, is kept free of cells by a soft placement
-blockage during global placement. runs/taiyi_rpc_full_09_routed.png is the routed block of full_09.
+blockage during global placement. runs/taiyi_rpc_full_13_routed.png is the routed block of full_13, the signed-off pass.
 
 ## Status
 
@@ -113,7 +113,7 @@ each seen to fail on a planted fault (scan shift simulation, four-state simulati
 checks, clock slew, floorplan check); sign-off, `SIGNOFF PASS` with every own check passing in a `make signoff`
 from an empty build folder (full_10), on the ECO and later stages of full_12, and on full_13, built from synthesis
 with the stream jump; the hand-off views
-(`make handoff`), written from full_12's final database on the frozen RTL: GDS, DEF, netlist,
+(`make handoff`), written from full_13's final database on commit f0b14a3: GDS, DEF, netlist,
 SPEF, SDC, a timing model per corner, each in a session of its own, and the abstract with the top's M7 tracks open.
 
 Open:
