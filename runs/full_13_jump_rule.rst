@@ -160,6 +160,10 @@ Checks of the RTL change, run in the clone on commit d24ff52: the benches 16 of 
 found in each of its four runs (7,468,032, 5,382,591, 25,476,986 and 20,332,872 states, the same counts as the
 trial's models), ``make formal`` with all 7 tasks as expected, and coverage and mutants as above.
 
+``signoff run --release`` on the same databases (commit 1b8d74d) ended ``SIGNOFF PASS taiyi_rpc: 29 passed``,
+with its record check matching all 18 figures of runs/signoff.csv (runs/excerpts/full_13_release.txt). The hand-off
+views were written again from full_13's final database by ``make handoff``.
+
 What was not done
 -----------------
 

@@ -35,6 +35,9 @@ balances port registers on both sides and tries more cells per setup path. Again
 went from 58.1 to 54.9 ps at TT (59.7 to 56.6 ps at SS), the worst data slew from 317.2 to 288.6 ps, and clk_snp port skew from 29.2 to
 44.9 ps (limit 83.4 ps). Setup (+10.0 ps), clk_core port skew (50.3 ps against 58.8 ps) and hold (+5.9 ps at FF)
 stay at the fix stage's targets.
+`signoff run --release` on full_13's databases (commit 1b8d74d) ended `SIGNOFF PASS taiyi_rpc: 29 passed`, its
+record check matching the 18 figures of runs/signoff.csv (runs/excerpts/full_13_release.txt). The commits after
+f0b14a3 change only documents, run records, runs/signoff.csv, the layout picture and a comment in mk/flow.mk.
 
 The steps that led there:
 
