@@ -269,6 +269,9 @@ foreach clock_name {clk_core clk_snp} {
 # slowest output slews, the launching register included, are tried at the faster
 # threshold voltages, until one change brings the endpoint to the target. the change that gains most stays, if it makes no
 # endpoint worse than the worst before and no hold slack worse than the floor.
+# a path's pins run from its endpoint back to the clock source. they are read only up
+# to the launching register or macro, since a faster clock buffer above it would also
+# move the port registers balanced above.
 proc faster {master} {
     regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
     set names {}
@@ -312,6 +315,10 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
         }
         set inst [get_cells -of_objects $pin]
         lappend stages [list $inst [get_property $pin slew_max]]
+        set master [[sta::sta_to_db_inst $inst] getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+            break
+        }
     }
     set stages [lrange [lsort -real -decreasing -index 1 $stages] 0 11]
 
@@ -392,19 +399,20 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
     set endpoint [$path pin]
     set now [sta::time_sta_ui [$path slack]]
 
-    # the data path starts at the launching register or macro. the clock tree before
-    # it is left alone, since it also clocks the capturing side of other paths.
+    # the data path is read back from the endpoint to the launching register or macro.
+    # the clock tree above it is left alone, since it also clocks the capturing side of
+    # other paths.
     set cells {}
     foreach pin [[$path path] pins] {
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
             continue
         }
         set inst [get_cells -of_objects $pin]
+        lappend cells $inst
         set master [[sta::sta_to_db_inst $inst] getMaster]
         if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-            set cells {}
+            break
         }
-        lappend cells $inst
     }
 
     set best ""
@@ -435,6 +443,13 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
 }
 utl::info FLW 981 [format "hold: %d cells changed, %d endpoints left below %.1f ps, worst setup slack %.1f ps, worst hold slack %.1f ps" \
     $slowed [llength $stuck] $hold_target [worst max] [worst min]]
+
+# port registers after every swap
+foreach clock_name {clk_core clk_snp} {
+    lassign [port_spread $clock_name] mean offsets
+    utl::info FLW 982 [format "%s after the swaps: mean arrival %.1f ps, port registers from %.1f to %.1f ps of it" \
+        $clock_name $mean [lindex $offsets 0 1] [lindex $offsets end 1]]
+}
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_NAME).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_NAME).sdc
