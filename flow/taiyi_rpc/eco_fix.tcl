@@ -262,6 +262,8 @@ foreach clock_name {clk_core clk_snp} {
         }
         utl::info FLW 977 "[llength $pins] port registers of $clock_name outside the bound: [llength $chosen] clock buffers swapped to $vt, [join [lmap inst $chosen {get_full_name $inst}] { }]"
     }
+    set offsets [lindex [port_spread $clock_name] 1]
+    dict set port_bounds $clock_name [list [expr {min(-$bound, [lindex $offsets 0 1])}] [expr {max($bound, [lindex $offsets end 1])}]]
 }
 
 # setup by threshold voltage
@@ -269,9 +271,9 @@ foreach clock_name {clk_core clk_snp} {
 # slowest output slews, the launching register included, are tried at the faster
 # threshold voltages, until one change brings the endpoint to the target. the change that gains most stays, if it makes no
 # endpoint worse than the worst before and no hold slack worse than the floor.
-# a path's pins run from its endpoint back to the clock source. they are read only up
-# to the launching register or macro, since a faster clock buffer above it would also
-# move the port registers balanced above.
+# a path's pins run from its endpoint back to the clock source. a clock buffer above
+# the launching register also clocks port registers, so its change stays only if every
+# port register is still inside the bounds that the balance above left.
 proc faster {master} {
     regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
     set names {}
@@ -281,6 +283,16 @@ proc faster {master} {
         }
     }
     return $names
+}
+
+proc ports_balanced {} {
+    foreach {clock_name limits} $::port_bounds {
+        set offsets [lindex [port_spread $clock_name] 1]
+        if {[lindex $offsets 0 1] < [lindex $limits 0] - 0.05 || [lindex $offsets end 1] > [lindex $limits 1] + 0.05} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc endpoint_slack {pin} {
@@ -309,15 +321,16 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
     # every timing query frees the paths of the one before
     set floor [expr {min([worst max], $target)}]
     set stages {}
+    set clock_side 0
     foreach pin $path_pins {
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
             continue
         }
         set inst [get_cells -of_objects $pin]
-        lappend stages [list $inst [get_property $pin slew_max]]
+        lappend stages [list $inst [get_property $pin slew_max] $clock_side]
         set master [[sta::sta_to_db_inst $inst] getMaster]
         if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-            break
+            set clock_side 1
         }
     }
     set stages [lrange [lsort -real -decreasing -index 1 $stages] 0 11]
@@ -325,7 +338,7 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
     set best ""
     set best_slack $now
     foreach stage $stages {
-        set inst [lindex $stage 0]
+        lassign $stage inst slew clock_side
         set master [get_property $inst ref_name]
         if {[regexp {^(ICG|DHL|DLL|TIE)} $master]} {
             continue
@@ -333,7 +346,8 @@ for {set step 0} {$step < $::env(ECO_FIX_STEPS)} {incr step} {
         foreach name [faster $master] {
             replace_cell $inst $name
             set slack [endpoint_slack $endpoint]
-            if {$slack > $best_slack + 0.1 && [worst max] >= $floor - 0.05 && [worst min] >= $hold_floor} {
+            if {$slack > $best_slack + 0.1 && [worst max] >= $floor - 0.05 && [worst min] >= $hold_floor
+                    && (!$clock_side || [ports_balanced])} {
                 set best [list $inst $name]
                 set best_slack $slack
             }
