@@ -124,9 +124,11 @@ Open:
   at the fix stage's targets, and hold +5.9 ps at FF on an input path of the completion link
   (`cpl_data[33]` to `u_fill.cpl_q_data[33]`). The clock and data slews have 3.4 ps (at SS) and 31 ps left (full_13).
 - Routing: 40 nets of full_13's routed database are detoured (FLW-0955), against 45 on full_08 to full_12.
-- Clock skew of the gated trees: clk_core sinks 263 to 666 ps after the tree (full_05 and full_08 build the same
-  tree), not measured again on full_13. The tree stage's own repair left setup at -18.4 ps and hold at -64.8 ps on
-  placement parasitics on full_13, which the ECO and the fix stage then closed.
+- Clock arrival across the gated trees: the clk_core sinks of full_13 arrive from 287.7 to 707.2 ps after the tree
+  stage (placement parasitics) and from 246.6 to 678.7 ps on the final database, the clk_snp sinks from 298.6 to
+  475.2 ps (`make cts-report` and `make final-report`). The tree stage leaves setup at -13.8 ps in its stage report,
+  on a path whose launching register drives one of the 8,569 delay cells of the stage's hold repair (132 ps), and
+  hold at -66.2 ps. The ECO and the fix stage close both (runs/full_14_clean_rebuild.rst).
 - The ECO's detailed route stops on pins of untouched flops without an access point (DRT-1231), so it routes every
   scan input and test input net again, and after a stop it takes away the wires of that pin's cell and routes
   again in a new process, up to three times. The cause of the stops was not found. On full_11 and full_13 the route
@@ -141,9 +143,6 @@ Known weaknesses:
   proves the first equivalent by k-induction, and the second equivalent at the response port for resets of three
   edges or more (the interface asks for 16). With a two-edge reset the second gives a spurious response. full_13's
   draw held only the first, full_12's both.
-- The fix stage's setup step may swap a clock buffer that lies on the launching side of a path, after the port
-  registers have been balanced, and the port spread is not read again after it. Tried on full_11's ECO database, it
-  swapped `clock_split_13` this way. On full_13 it swapped none, and sign-off read the port skew at 50.3 ps.
 - The sign-off bench check takes about 80 s on a loaded machine against the bench's budget of 40 s. The 12 runs
   take about 2.4 s. The rest is the Verilator build.
 - The four-state simulation checks the `rsp_hdr` status field only while `rsp_valid` is high, since the response
