@@ -1,5 +1,5 @@
 Fourteenth pass: the fix stage's path cells, and a rebuild from an empty build folder
-====================================================================================
+=====================================================================================
 
 full_13 was signed off with every stage built from synthesis by ``make final`` in a clone, but no ``make signoff``
 from an empty build folder had run on the RTL with the stream jump. The fourteenth pass is that run. It also carries
@@ -9,7 +9,8 @@ Fix stage
 ---------
 
 A timing path's pins, as the stage reads them from the timer, run from the endpoint back through the launching
-register to the clock source. Printed for the worst path of full_13's ECO database, they end with::
+register to the clock source. Printed for the worst path of full_13's ECO database, they end with (columns
+shortened)::
 
      39 u_snoop_cdc.g_copy[3].line_q[31]$_DFF_P_/QN     output   SDFHx1_ASAP7_75t_L
      40 u_snoop_cdc.g_copy[3].line_q[31]$_DFF_P_/CLK    input    SDFHx1_ASAP7_75t_L
@@ -19,8 +20,8 @@ register to the clock source. Printed for the worst path of full_13's ECO databa
 
 The setup step took the twelve slowest outputs among all of them, so clock buffers above the launching register
 could be swapped to a faster threshold voltage after the stage had balanced the port registers, with no second look
-at the port registers. The hold step was written to keep to the data path, but it kept the launching register and
-the clock buffers above it, and dropped the data cells.
+at the port registers. The hold step was written to keep to the data path, but on a path from a register it kept the
+launching register and the clock buffers above it, and dropped the data cells.
 
 Commit 60d8cd2 read both steps only as far as the launching register or macro. On full_13's ECO database this made
 the same 25 swaps as before and wrote a byte-identical database, because full_13's setup step had swapped no clock
@@ -68,8 +69,9 @@ The stage report of full_13's tree (``make cts-report``, placement parasitics) r
 and hold -66.2 ps at SS and -67.0 ps at FF. The worst setup path runs from ``u_get_front.g3_train_q`` to
 ``u_detector.g3_word[43]``. The launching register's output drives ``hold15782`` (HB4xp67, 132.2 ps), one of the 8,569
 delay cells of the stage's hold repair, and the launching clock arrives 34 ps after the capturing clock, through a
-clone of the G3 clock gate of ``rpc_get_front``. The tree log's -18.4 ps was read before the detailed placement that
-follows the hold repair. The ECO and the fix stage close setup and hold on the routed database.
+clone of the G3 clock gate of ``rpc_get_front``. The -18.4 ps in the tree log is the last line of the setup repair,
+before the hold repair, and the stage report reads the database that the stage wrote. The ECO and the fix stage
+close setup and hold on the routed database.
 
 Sink arrival on full_13, from the stage reports:
 
@@ -85,3 +87,98 @@ Sink arrival on full_13, from the stage reports:
    * - clk_snp, 202 sinks
      - 302.9 to 482.3 ps
      - 298.6 to 475.2 ps
+
+Rebuild
+-------
+
+A clone of commit 60fcc3d with no build folder ran ``make eco`` on 8 threads, from the derived platform and
+synthesis through the ECO, in 2 hours 53 minutes. Commit 95559ed, which changes only the fix stage script, was then
+pulled into the clone, and ``make signoff SIGNOFF_RECORD=--record`` ran the fix stage, the finishing stage, the
+sign-off command and the own checks in 1 hour 15 minutes. A CI run of commit 60d8cd2 and the fix stage runs above
+shared the machine for the first hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Elapsed
+   * - synthesis (1_2_yosys, 1_synth)
+     - 23:01:00
+     - 4.9 min
+   * - floorplan with scan swap and grid (2_1 to 2_4)
+     - 23:02:22
+     - 1.4 min
+   * - global placement (3_1 to 3_3)
+     - 23:19:10
+     - 16.8 min
+   * - resize and detailed placement (3_4, 3_5)
+     - 23:21:45
+     - 2.6 min
+   * - clock tree with its timing repair (4_1_cts)
+     - 23:52:09
+     - 30.4 min
+   * - global route (5_1_grt)
+     - 00:02:16
+     - 10.1 min
+   * - detailed route and fill cells (5_2, 5_3)
+     - 00:49:09
+     - 46.9 min
+   * - ECO with its extraction and two route attempts (5_4)
+     - 01:48:52
+     - 59.7 min
+   * - fix stage with its extraction (5_5_fix)
+     - 01:59:12
+     - 6.5 min after the second make started
+   * - finishing, report and GDS merge (6_1, 6_report)
+     - 02:02:21
+     - 3.2 min
+
+Synthesis, floorplan and placement wrote the same databases as full_13, byte for byte, and the synthesized netlist
+differs only in the source paths of its attributes. The tree stage's database differs from full_13's in 33 bytes of
+its 69 MB, while every instance with its master, place and orientation, and every net with its pins in order, are
+the same in both. The later databases differ in 33 bytes up to the detailed route and in 53 bytes from the ECO on.
+The logs of every stage from placement to the ECO are the same apart from paths, run times and the database
+checksums, and the fix stage's log adds only its new FLW-0982 lines, for example::
+
+   [INFO GRT-0018] Total wirelength: 1150560 um                      (global route, full_13 and full_14)
+   Total wire length = 930979 um.                                     (detailed route, both)
+   [INFO FLW-0953] after the eco, repair parasitics: worst setup slack 4.5 ps, worst hold slack 10.0 ps
+   [ERROR DRT-1231] Pin u_ort.g_entry\[59\].word\[24\]$_DFF_P_/D does not have access point
+   Total wire length = 931805 um.                                     (ECO, second route attempt, both)
+   [INFO FLW-0979] setup: 18 cells changed, 0 endpoints left below 10.0 ps, worst setup slack 10.0 ps, worst hold slack -0.4 ps
+   [INFO FLW-0981] hold: 7 cells changed, 0 endpoints left below 6.0 ps, worst setup slack 10.0 ps, worst hold slack 6.1 ps
+   [INFO FLW-0982] clk_core after the swaps: mean arrival 476.9 ps, port registers from -50.3 to 48.5 ps of it
+
+The final netlist, DEF and SDC are the same files as full_13's, and the SPEF differs only in its date line.
+
+The ECO's detailed route stopped on the same pin as in full_13, so the stop does not depend on the run. That flop
+and every cell within 3 um of it are the same, in the same places, before and after the ECO, and the pin keeps its
+preferred access point in the database, so no new neighbour explains the stop. Its cause is still not known.
+
+make signoff
+------------
+
+``make signoff`` ended with every step passed (runs/excerpts/full_14_clean_signoff.txt)::
+
+   SIGNOFF PASS taiyi_rpc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   make signoff: every step passed, verdict SIGNOFF PASS
+
+The lock check is not applicable in a clone, which has no locked limits beside it. Of the 270 items that the
+command reported, every one has the same status and text as in full_13's run, apart from the paths of three report
+files. The record check rewrote runs/signoff.csv with no change. The own checks passed with full_13's figures: 19,151
+flops shifting in 8 chains, no unknown control output, 1,388 SLVT cells of 123,126 (1.13%), a starting utilization of
+46.29%, no shape on V7 to M9 or on the top's M7 tracks, and every clock tree pin under its limit in 6 mode and corner
+sessions. The checkout then took over the clone's build folder, and ``make final`` there found every stage up to
+date.
+
+``signoff run --release`` on the same databases in the checkout (commit 21d163c) ended ``SIGNOFF PASS taiyi_rpc: 29
+passed``, with the lock check passed and the record check matching all 18 figures of runs/signoff.csv
+(runs/excerpts/full_14_release.txt).
+
+What was not done
+-----------------
+
+The rebuild ran in two ``make`` commands, on two commits that differ only in the fix stage script, and not as one
+``make signoff``. It ran at 8 threads only. What the 33 and 53 differing bytes hold was not looked for, and the DRT-1231
+stop was not reproduced outside the flow. The fix stage's port check has not been seen to reject a swap.

@@ -537,3 +537,14 @@ until a run reaches global and detailed routing.
      - 0 route markers after the ECO's second route attempt; drc passes (131 of 651 windows)
      - 17,841 um2
      - 123,126 cells without fill
+   * - full_14 (record: full_14_clean_rebuild.rst)
+     - commits 60fcc3d (make eco from an empty build folder) and 95559ed (fix stage: hold swaps on the data path only, a setup swap of a clock buffer kept only with the port registers in their bounds)
+     - GDS, make signoff: SIGNOFF PASS, every own check passed
+     - +10.0 ps (-13.2 ps before the fix stage, -114.2 ps before the ECO)
+     - 0
+     - met (not read apart)
+     - met at every corner, worst +5.9 ps at FF
+     - 0 (1,150,560 um)
+     - 0 route markers after the ECO's second route attempt; drc passes (131 of 651 windows)
+     - 17,841 um2
+     - 123,126 cells without fill

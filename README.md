@@ -13,19 +13,23 @@ The picture is the fourth full pass (runs/full_04_fourth_pass.rst) at global pla
 passes reproduced cell for cell: the eight data macros as four slice pairs around their channels, the two tag macros
 mirrored as a ninth column with their pins east, the history macro in the south-east corner, and the M7 straps of the
 eight bump columns. The channel of slice 3, the fourth from the west, is kept free of cells by a soft placement
-blockage during global placement. runs/taiyi_rpc_full_13_routed.png is the routed block of full_13, the signed-off pass.
+blockage during global placement. runs/taiyi_rpc_full_13_routed.png is the routed block of full_13, which full_14
+rebuilt with the same DEF.
 
 ## Status
 
-The block is **signed off by the `signoff` command**, and the committed files rebuild it. On commit f0b14a3,
-with the stream jump that closes review row O1 in the RTL, `make signoff SIGNOFF_RECORD=--record` ended
-`SIGNOFF PASS taiyi_rpc: 28 passed` in both modes at every corner, with every own check passed and signoff/pending
-empty (full_13, runs/full_13_jump_rule.rst, runs/excerpts/full_13_signoff.txt). The lock check ran in the same run
-and passed, and the run renewed runs/signoff.csv. Every stage of full_13 was built from synthesis to GDS by
-`make final` in a clone of commit f0b14a3, on 8 threads, and the checkout took over that build folder, so this
-`make signoff` found every stage up to date and ran the sign-off command and the own checks on it. The own checks
-passed: the scan shift and four-state simulations, the SLVT share, the starting utilization (46.29%), both layer
-checks and the clock slew at every tree pin in both modes at every corner.
+The block is **signed off by the `signoff` command**, and the committed files rebuild it. In a clone with no build
+folder, `make eco` on commit 60fcc3d and then `make signoff SIGNOFF_RECORD=--record` on commit 95559ed, whose only
+change is the fix stage script, built every stage from synthesis to GDS on 8 threads and ended
+`SIGNOFF PASS taiyi_rpc: 27 passed` in both modes at every corner, with every own check passed and signoff/pending
+empty (full_14, runs/full_14_clean_rebuild.rst, runs/excerpts/full_14_clean_signoff.txt). The two commands took
+4 hours 8 minutes together. The lock check is not applicable in a clone, and it passed on the checkout in the
+release run below. Every item of the command's report and every own check gave the same figures as full_13, whose
+`make signoff` on commit f0b14a3 first signed off the RTL with the stream jump (runs/full_13_jump_rule.rst,
+runs/excerpts/full_13_signoff.txt). The netlist, DEF and SDC of full_13 and full_14 are the same files. The
+checkout's build folder is full_14's. The own checks passed: the scan shift and four-state simulations, the SLVT
+share, the starting utilization (46.29%), both layer checks and the clock slew at every tree pin in both modes at
+every corner.
 
 full_13 differs from full_12 in the RTL of the stream table and detector (the jump, with its stride compare
 registered at G2) and in five flow changes that widen the margins which the trial of the jump (full_11,
@@ -35,12 +39,21 @@ balances port registers on both sides and tries more cells per setup path. Again
 went from 58.1 to 54.9 ps at TT (59.7 to 56.6 ps at SS), the worst data slew from 317.2 to 288.6 ps, and clk_snp port skew from 29.2 to
 44.9 ps (limit 83.4 ps). Setup (+10.0 ps), clk_core port skew (50.3 ps against 58.8 ps) and hold (+5.9 ps at FF)
 stay at the fix stage's targets.
-`signoff run --release` on full_13's databases (commit 1b8d74d) ended `SIGNOFF PASS taiyi_rpc: 29 passed`, its
-record check matching the 18 figures of runs/signoff.csv (runs/excerpts/full_13_release.txt). The commits after
-f0b14a3 change only documents, run records, runs/signoff.csv, the layout picture and a comment in mk/flow.mk.
+
+`signoff run --release` on full_14's databases in the checkout (commit 21d163c) ended `SIGNOFF PASS taiyi_rpc: 29
+passed`, with the lock check passed and the record check matching the 18 figures of runs/signoff.csv
+(runs/excerpts/full_14_release.txt), as the release run on full_13 had (commit 1b8d74d,
+runs/excerpts/full_13_release.txt). The commits after 95559ed change only documents and run records.
 
 The steps that led there:
 
+- The fix stage read a timing path's pins as if they ran from the launching register, but they run from the
+  endpoint back to the clock source. Its setup step could so swap clock buffers above the launching register after
+  the port registers had been balanced, and its hold step tried the launching register and the clock buffers above
+  it instead of the data cells. The hold step now keeps to the data path, and the setup step keeps a swap of a clock
+  buffer only if every port register stays inside its balanced bounds. On full_13's ECO database the corrected stage
+  writes the same database, and on the trial's (full_11) it keeps +1.2 ps with the port registers unchanged
+  (runs/full_14_clean_rebuild.rst).
 - The fix stage (runs/full_09_threshold_fix.rst) follows the ECO and swaps cells for their twins of another
   threshold voltage, which share footprints and pins, so it moves no cell and no wire and its timing on the ECO's
   extracted parasitics is the timing of its result. On full_08's ECO database it swapped 4 tree drivers to SLVT
@@ -78,33 +91,34 @@ case of a consumer at one get a cycle, which fails on the frozen RTL, as its tes
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_13 (the same in full_12) |
+| hit bytes per cycle, sustained workload | at least 64 | 64 | bench run `+test=workload +seed=1`, sign-off bench check in `make signoff` on full_13 and full_14 (the same in full_12) |
 | fill bytes per cycle, same window | at least 64 | 64 | same run |
 | hit latency, uncontended | at most 7 cycles | 5 | bench run `+test=latency +seed=2`, same check |
-| coverage, lines and branches | 90% | 100% of lines (706), 99.7% of branches (325 of 326, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_13 |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor (the `adopt3` reset value inverted) is proved equivalent by `make formal` on commit d24ff52 | sign-off mutants check in `make signoff` on full_13 (full_12 drew another set: 18 of 20) |
+| coverage, lines and branches | 90% | 100% of lines (706), 99.7% of branches (325 of 326, only the `test_mode` arm of the reset synchronizer missed) | sign-off coverage check in `make signoff` on full_13 and full_14 |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20; the survivor (the `adopt3` reset value inverted) is proved equivalent by `make formal` on commit d24ff52 | sign-off mutants check in `make signoff` on full_13 and full_14 (full_12 drew another set: 18 of 20) |
 | clk_core setup at SS, global placement (stage target -59 ps) | 0 at sign-off | -82.3 ps, 51 endpoints on the issue arbiter (full_03: -11.1 ps) | full_04 placement, the same in full_05 |
 | clk_core setup at SS after one placement-stage repair (stage target -59 ps) | 0 at sign-off | +0.1 ps (10 cells resized, 1 buffer) | `make place-repair` on full_05 (runs/excerpts/full_05_place_repair.txt) |
 | clk_snp setup at SS, global placement (stage target -83 ps) | 0 at sign-off | +578.8 ps | full_04 placement, the same in full_05 |
 | clk_core setup and hold after the clock tree | 0 at sign-off | setup +7.9 ps at SS, hold -54.6 ps at SS (27 endpoints) and -58.9 ps at FF (169), placement parasitics; full_04: -5.1 ps, 140 and 470 endpoints | full_05 (runs/excerpts/full_05_cts.txt) |
-| global route overflow | 0 | 0 on every layer, 1,150,560 um (full_08: 1,147,618 um in 5 rounds of congestion repair; full_05 with the tree's double-spacing rule: 56 rounds, 1,198,410 um) | full_13 (runs/full_13_jump_rule.rst), full_08 (runs/excerpts/full_08_tree_route.txt) |
-| detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's second route attempt; 40 detoured nets (full_08: 45, full_05: 166); the fix stage routes nothing | full_13 (runs/full_13_jump_rule.rst) |
-| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_12: +10.0 ps, full_08: -11.3 ps on 4 endpoints), hold +5.9 ps at FF (full_12: +6.75 ps) and +23.2 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_13 (runs/excerpts/full_13_signoff.txt) |
-| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 288.6 ps against 320 ps at SS; full_12: 317.2 ps) | `make signoff` on full_13 |
-| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 56.6 ps at SS, 54.9 ps at TT, 55.7 ps at FF, at `u_stream_table.g_entry[10].high_q[19]/CLK`, in both modes (full_12: 59.7, 58.1 and 59.0 ps; full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_13; sign-off's clocks check: 54.9 ps at TT |
-| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.3 ps on clk_core and 44.9 ps on clk_snp at SS in func (full_12: 50.2 and 29.2 ps, full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_13 |
-| starting utilization | 46% | 46.29% at floorplan (scripts/check_utilization.tcl, taps counted; full_12: 46.44%) | `make signoff` on full_13 |
+| global route overflow | 0 | 0 on every layer, 1,150,560 um (full_08: 1,147,618 um in 5 rounds of congestion repair; full_05 with the tree's double-spacing rule: 56 rounds, 1,198,410 um) | full_13 and full_14 (runs/full_13_jump_rule.rst), full_08 (runs/excerpts/full_08_tree_route.txt) |
+| detailed route violations | 0 | 0 after the detailed route stage and 0 after the ECO stage's second route attempt; 40 detoured nets (full_08: 45, full_05: 166); the fix stage routes nothing | full_13 and full_14 (runs/full_13_jump_rule.rst) |
+| setup and hold in both modes at every corner, extracted | met | met: setup +10.0 ps at SS in func (full_12: +10.0 ps, full_08: -11.3 ps on 4 endpoints), hold +5.9 ps at FF (full_12: +6.75 ps) and +23.2 ps at SS, minimum pulse width met, in both modes | `make signoff` on full_13 and full_14 (runs/excerpts/full_13_signoff.txt) |
+| slew and capacitance at every pin | the Liberty and SDC limits | none over in either mode at any corner (worst data slew 288.6 ps against 320 ps at SS; full_12: 317.2 ps) | `make signoff` on full_13 and full_14 |
+| clock slew at every clock tree pin, each mode and corner | 60 ps (sign-off reads it at the typical corner) | 56.6 ps at SS, 54.9 ps at TT, 55.7 ps at FF, at `u_stream_table.g_entry[10].high_q[19]/CLK`, in both modes (full_12: 59.7, 58.1 and 59.0 ps; full_08: 63.7 ps at SS) | scripts/check_clock_slew.sh in `make signoff` on full_13 and full_14; sign-off's clocks check: 54.9 ps at TT |
+| port registers against the mean clock arrival | 5% of the period (58.8 ps on clk_core, 83.4 ps on clk_snp) | 50.3 ps on clk_core and 44.9 ps on clk_snp at SS in func (full_12: 50.2 and 29.2 ps, full_08: 58.9 ps) | sign-off clocks check in `make signoff` on full_13 and full_14 |
+| starting utilization | 46% | 46.29% at floorplan (scripts/check_utilization.tcl, taps counted; full_12: 46.44%) | `make signoff` on full_13 and full_14 |
 | placed instances | about 50,000 (plan's estimate) | 107,935 after global placement | full_04 |
-| SLVT share of cells | at most 28% | 1.13% (1,388 of 123,126) | scripts/check_slvt.tcl in `make signoff` on full_13 |
-| static IR drop per rail | at most 3% | 1.97% VDD, 1.64% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_13 |
-| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,540 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_13 |
-| scan shift through every chain, four-state control outputs after reset | pass | 19,151 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_13 |
-| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 53,366 markers in 14 rules that stock blocks break too, not judged) | `make signoff` on full_13 |
-| LVS and routing rules | clean | pass (0 shorts, 0 of 123,602 nets open) | `make signoff` on full_13 |
+| SLVT share of cells | at most 28% | 1.13% (1,388 of 123,126) | scripts/check_slvt.tcl in `make signoff` on full_13 and full_14 |
+| static IR drop per rail | at most 3% | 1.97% VDD, 1.64% VSS, at the history macro (estimate: typical-only macro models) | `make signoff` on full_13 and full_14 |
+| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 (of 58,540 M7 shapes), no shape on a layer unknown to the kit | scripts/check_layers.py in `make signoff` on full_13 and full_14 |
+| scan shift through every chain, four-state control outputs after reset | pass | 19,151 flops in 8 chains shift; no unknown control output | scripts/scan_shift_sim.sh and xprop_sim.sh in `make signoff` on full_13 and full_14 |
+| DRC of the kit's deck | no class beyond a stock block's | pass (258 rules on 131 of 651 windows; 53,366 markers in 14 rules that stock blocks break too, not judged) | `make signoff` on full_13 and full_14 |
+| LVS and routing rules | clean | pass (0 shorts, 0 of 123,602 nets open) | `make signoff` on full_13 and full_14 |
 
 The CI test (`.ci/run` with an empty HOME, in a clean clone) passed on commit f50f842 in 39 minutes, on b345c0c in
 44 minutes, on 98248ad in 31 minutes, on 893179e in 34 minutes, on 14eb7b1 in 37 minutes, on e1d9729 in 32 minutes
-and on f0b14a3 in 34 minutes (each beside a sign-off or flow run, with no failed step).
+on f0b14a3 in 34 minutes, on 60d8cd2 in 31 minutes and on 21d163c in 33 minutes (each beside a sign-off or flow
+run, with no failed step).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, last at commit d24ff52 in 166 to 244 s each); the RTL at full size; the reference model and testbench (12 runs);
@@ -114,9 +128,10 @@ modes; the derived M1-M7 platform; the flow through placement, the clock tree, g
 fix stage and GDS; the CI checks below; the project's own check scripts,
 each seen to fail on a planted fault (scan shift simulation, four-state simulation, SLVT share, utilization, layer
 checks, clock slew, floorplan check); sign-off, `SIGNOFF PASS` with every own check passing in a `make signoff`
-from an empty build folder (full_10), on the ECO and later stages of full_12, and on full_13, built from synthesis
-with the stream jump; the hand-off views
-(`make handoff`), written from full_13's final database on commit f0b14a3: GDS, DEF, netlist,
+from an empty build folder (full_10), on the ECO and later stages of full_12, on full_13, built from synthesis
+with the stream jump, and again from an empty build folder (full_14); the hand-off views
+(`make handoff`), written from full_13's final database on commit f0b14a3, whose netlist, DEF and SDC full_14
+rebuilt unchanged: GDS, DEF, netlist,
 SPEF, SDC, a timing model per corner, each in a session of its own, and the abstract with the top's M7 tracks open.
 
 Open:
@@ -172,7 +187,7 @@ into build/ at build time.
 | `make model` | the Murphi protocol models (outside CI), about 12 minutes on 4 threads |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitch |
 | `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database, the threshold-voltage swaps on the ECO's database, and fill, GDS and extraction, each from the database before it |
-| `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI, 3 hours 50 minutes from an empty build folder on full_10) |
+| `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI, 3 hours 50 minutes from an empty build folder on full_10, 4 hours 8 minutes on full_14 in two commands) |
 | `make handoff` | GDS, DEF, netlist, SPEF, SDC, a timing model per corner and the abstract with the top's M7 tracks open |
 | `make formal` | equivalence proofs of the two mutants that the testbench cannot catch (outside CI, about 7 minutes) |
 | `make place-repair` | one round of placement-stage timing repair, for reading placed timing (outside CI) |
