@@ -302,6 +302,7 @@ package rpc_ref_model_pkg;
     int snp_reset_margin_cycles = 8;
     bit check_certain_hits;
     int capacity = -1;
+    int planned_capacity = 24;
     rpc_rng rng;
     int old_data_percent = 50;
 
@@ -678,7 +679,7 @@ package rpc_ref_model_pkg;
     endfunction
 
     function int effective_capacity();
-      return capacity > 0 ? capacity : 24;
+      return capacity > 0 ? capacity : planned_capacity;
     endfunction
 
     function int count_upto(ref longint q[$], input longint t, input bit inclusive);

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module taiyi_rpc_tb;
+module taiyi_rpc_tb #(
+  parameter int NUM_STREAMS = 24
+);
   import rpc_ref_model_pkg::*;
 
   logic         clk_core = 0;
@@ -196,6 +198,7 @@ module taiyi_rpc_tb;
   longint paced_last_t;
 
   bit ends_active;
+  bit ends_last_entry;
   rpc_pending ends_pending[$];
   longint ends_reads[$];
   longint ends_low;
@@ -567,9 +570,9 @@ module taiyi_rpc_tb;
     cfg_read(REG_STREAM_CAPACITY, v);
     capacity = v & 'h3f;
     checked();
-    if (capacity < 1) begin
-      fail($sformatf("STREAM_CAPACITY reads %0d", capacity));
-      capacity = 24;
+    if (capacity != NUM_STREAMS) begin
+      fail($sformatf("STREAM_CAPACITY reads %0d, expected NUM_STREAMS = %0d", capacity, NUM_STREAMS));
+      capacity = NUM_STREAMS;
     end
   endtask
 
@@ -1116,6 +1119,15 @@ module taiyi_rpc_tb;
     ends_low = stride < 0 ? end_line : head;
     ends_high = stride < 0 ? head : end_line;
     ends_reads.delete();
+
+    // streams of depth 0 in every entry but one, so the stream under test takes the last
+    if (ends_last_entry) begin
+      cfg_write(REG_DEPTH, 0);
+      for (int f = 0; f < capacity - 1; f++)
+        train(8 + f, 0, 1, 0);
+      idle_wait();
+      expect_reg(REG_STREAM_COUNT, capacity - 1, 'h3f, $sformatf("%s: streams of depth 0", what));
+    end
     cfg_write(REG_DEPTH, 8);
 
     // eight credits, then three gets one a cycle, the third on stride
@@ -1137,6 +1149,8 @@ module taiyi_rpc_tb;
         if (ends_reads[i] != head + i * stride)
           fail($sformatf("%s: read %0d is line %0h, expected %0h", what, i, ends_reads[i], head + i * stride));
     idle_wait();
+    if (ends_last_entry)
+      expect_reg(REG_STREAM_COUNT, capacity, 'h3f, $sformatf("%s: full stream table", what));
     for (int n = 0; n < 200 && host.outstanding() > 1; n++)
       core_wait(1);
     checked();
@@ -3020,8 +3034,10 @@ module taiyi_rpc_tb;
       part = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    ends_last_entry = $test$plusargs("ends_last_entry");
     rng = new(longint'(seed));
     sb = new(longint'(seed) * 7 + 3);
+    sb.planned_capacity = NUM_STREAMS;
     if ($value$plusargs("debug=%d", sb.debug_count))
       $display("debug output for %0d events", sb.debug_count);
     if ($value$plusargs("debug_source=%d", sb.debug_source))
