@@ -1200,6 +1200,12 @@ module taiyi_rpc_tb #(
     if (status == ST_HIT && version != sb.current_version(snooped))
       fail($sformatf("%s: get of line %0h after snp_done hit with version %0d, not version %0d written before the snoop",
                      what, snooped, version, sb.current_version(snooped)));
+    if (status != ST_HIT)
+      outcome = "missed";
+    else if (version == sb.current_version(snooped))
+      outcome = "hit with the new data";
+    else
+      outcome = $sformatf("hit with the old data (version %0d)", version);
 
     // head at the end of the space, with credits and room in the window
     get_line(s, end_line - stride, 0);
@@ -1232,7 +1238,6 @@ module taiyi_rpc_tb #(
     else if (ends_reads[reads_before] != restart + 3 * stride)
       fail($sformatf("%s: the first read after a new run at line %0h is line %0h, expected %0h", what, restart,
                      ends_reads[reads_before], restart + 3 * stride));
-    outcome = status == ST_HIT ? "hit with the new data" : "missed";
     $display("%s: %0d reads, and the get of line %0h after snp_done %s", what, ends_reads.size(), snooped, outcome);
     host_drain();
     host.hold_tag(tag, 0);
