@@ -1,7 +1,8 @@
 # taiyi_rpc build
 #
-# make ci        what CI runs: lock, design, bench and mutants, the flow through global
-#                placement, the early sign-off run and the floorplan check
+# make ci        what CI runs: lock, design, bench and mutants, the testbench at 48 streams,
+#                the flow through global placement, the early sign-off run and the floorplan check
+# make bench-48  the line-space ends case and the snoop wrap run at NUM_STREAMS = 48
 # make model     Murphi protocol models (outside CI)
 # make place     full-size flow through global placement
 # make signoff   every level from a clean checkout to GDS, then sign-off and own checks
