@@ -26,6 +26,72 @@ prints::
     stride -1 stream to line 0: 16 reads, and the get of line 3 after snp_done hit with the new data
     stride 1 stream to line 3ffffffffff: 16 reads, and the get of line 3fffffffffc after snp_done hit with the new data
 
+``make bench-48`` (in CI) runs the case at ``NUM_STREAMS`` = 48. The sign-off bench may not override a parameter of
+the design, so it compiles a copy of the top with that default, and the testbench takes the count as its own
+``NUM_STREAMS`` parameter and checks ``STREAM_CAPACITY`` against it. It makes three runs: ``+test=snoop +part=edges``
+(the two cases alone), the same with ``+ends_last_entry``, where streams of depth 0 hold every entry but one before
+each case, so that the stream under test fills the table, and ``+part=wrap``. ``BENCH48_STREAMS`` and ``BENCH48_RTL``
+select another count and another RTL folder. The build takes about a minute and the three runs about 5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - streams
+     - ``edges``
+     - ``edges`` with ``+ends_last_entry``
+     - ``wrap``
+   * - commit e259258
+     - 24
+     - assertion at 143 ns
+     - assertion at 248 ns
+     - assertion at 14,624 ns
+   * - commit e259258
+     - 48
+     - assertion at 143 ns
+     - assertion at 332 ns
+     - assertion at 14,624 ns
+   * - commit 1862a2a and later
+     - 24
+     - pass, 560 checks
+     - pass, 1,284 checks
+     - pass, 24,691 checks
+   * - commit 1862a2a and later
+     - 48
+     - pass, 560 checks
+     - pass, 2,004 checks
+     - pass, 24,691 checks
+
+The assertion is again the one that head never passes next-issue, and it stops the run. Built without assertions at
+48 streams, the RTL of commit e259258 fails each case on ``SNOOP_MATCH_COUNT``, on a read past the end and on
+``FILL_COUNT``, and the get of the snooped line misses::
+
+    ERROR 203.110 ns: stride -1 stream to line 0: the snoop of line 3 in the window took SNOOP_MATCH_COUNT from 0 to 0
+    ERROR 225.254 ns: read of line 3ffffffffff outside the stream's lines 0 to 7, past the end of the line space
+    ERROR 324.238 ns: stride -1 stream to line 0: the read of line 3 issued before its snoop was written (FILL_COUNT 15 to 16)
+    stride -1 stream to line 0: 20 reads, and the get of line 3 after snp_done missed
+
+The check on that get (``MISS`` or the new data) was seen to fail on a copy of the mended RTL in which a snoop's bump
+empties the window but neither retires the stream's reads nor steps its generation::
+
+    -  assign event_now = config_free | allocated | bumped;
+    +  assign event_now = config_free | allocated;
+    ...
+    -        if (gen_step) begin
+    +        if (allocated[e]) begin
+
+There the stream keeps its generation, so the old read, written after the new read's fill, hits. ``+part=edges`` at
+24 streams prints::
+
+    ERROR 324.238 ns: stride -1 stream to line 0: the read of line 3 issued before its snoop was written (FILL_COUNT 15 to 16)
+    ERROR 332.270 ns: request_id 000b: line 3 hit with version 0, older than version 1 snooped before the get
+    ERROR 332.470 ns: stride -1 stream to line 0: get of line 3 after snp_done hit with version 0, not version 1 written before the snoop
+
+and the same three lines for the top line. The second line is the monitor's check of every hit against the versions
+snooped before the get. Without the retire alone, the old read is written under the old generation, the get misses
+and only ``FILL_COUNT`` fails. Without the generation step alone, the retire keeps the old read out, and the three
+runs of ``make bench-48`` and the 12 bench runs, built the same way, all pass, so no run shows that step.
+
 Mend and its area
 -----------------
 

@@ -187,11 +187,13 @@ Open:
   and window comparators are larger than planned.
 
 Known weaknesses:
-- The line-space ends case checks that a get of the snooped line after `snp_done` returns `MISS` or the new data.
-  On commit e259258 that get misses, so this check has not been seen to fail; the case fails there on the stream
-  table's assertion, on `SNOOP_MATCH_COUNT`, on `FILL_COUNT` and on reads past the end. The bench cannot set
-  `NUM_STREAMS`, so the case runs at 24 streams only; at 48 it was run by hand on a copy of the RTL with that default, where it
-  failed before the mend and passed after it.
+- The sign-off bench may not override a parameter of the design, so `make bench-48` builds the testbench on a copy of
+  the top whose `NUM_STREAMS` default is 48. Its snoop wrap run gives the same counts at 48 streams as at 24, and
+  only its run with `+ends_last_entry` fills the table.
+- The line-space ends case's check that a get of the snooped line after `snp_done` returns `MISS` or the new data
+  has failed only on a planted fault that takes away both the retire and the generation step of a snoop's bump
+  (runs/full_15_line_space_ends.rst). Without the retire alone the get misses, and without the generation step
+  alone every run of the bench and of `make bench-48` passes.
 - The testbench cannot catch the mutants `adopt3` reset value inverted and `u_hit.reset` stuck at 0. `make formal`
   proves the first equivalent by k-induction, and the second equivalent at the response port for resets of three
   edges or more (the interface asks for 16). With a two-edge reset the second gives a spurious response. full_13's
@@ -220,8 +222,9 @@ into build/ at build time.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the CI test: `make ci` with an empty HOME |
-| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check |
+| `make ci` | `signoff run` of lock, design, bench, mutants and coverage; `make bench-48`; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check |
 | `make bench` | lock, design and bench only, about a minute |
+| `make bench-48` | the snoop runs of the line-space ends case at `NUM_STREAMS` = 48 (in CI), about a minute |
 | `make model` | the Murphi protocol models (outside CI), about 12 minutes on 4 threads |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitch |
 | `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database, the threshold-voltage swaps on the ECO's database, and fill, GDS and extraction, each from the database before it |
