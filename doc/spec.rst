@@ -865,7 +865,8 @@ The results below are those of ``make model`` with rumur 2025.02.02 on 4 threads
      - No error found
 
 The times include the message model's liveness pass. A second run through the top-level ``make model`` gave the same
-state counts.
+state counts, and so did a run after the end rule of the line space was added. The models do not hold that rule,
+because a stream that runs past line 2 is folded into one state and every stride is positive.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

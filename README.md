@@ -149,8 +149,9 @@ on f0b14a3 in 34 minutes, on 60d8cd2 in 31 minutes, on 21d163c in 33 minutes and
 run, with no failed step).
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
-runs with no error found, last at commit d24ff52 in 166 to 244 s each, not run again on the end flag of commit
-1862a2a); the RTL at full size; the reference model and testbench (12 runs);
+runs with no error found, last at commit a213723 in 184 to 310 s each on 4 threads beside a detailed route,
+runs/excerpts/model_a213723.txt; a first attempt on 3 threads ran past the 300 s limit in the message model's
+liveness phase); the RTL at full size; the reference model and testbench (12 runs);
 coverage and mutants in CI; formal equivalence of the mutant survivors (`make formal`, all 7 tasks as expected
 at commit 1862a2a); review row O1, closed by the stream jump; the constraints of both
 modes; the derived M1-M7 platform; the flow through placement, the clock tree, global and detailed route, ECO, the
@@ -167,7 +168,7 @@ SPEF, SDC, a timing model per corner, each in a session of its own, and the abst
 Open:
 - Sign-off of the RTL of commit 1862a2a: the layout run full_15 is to be finished from its last saved stage with
   `make signoff SIGNOFF_RECORD=--record`, then the records, the figures of this page and the hand-off views
-  (`make handoff`) are to be renewed from it. The Murphi models were not run on the end flag.
+  (`make handoff`) are to be renewed from it.
 - The margins are still small on three figures: setup +10.0 ps and clk_core port skew 50.3 ps against 58.8 ps, both
   at the fix stage's targets, and hold +5.9 ps at FF on an input path of the completion link
   (`cpl_data[33]` to `u_fill.cpl_q_data[33]`). The clock and data slews have 3.4 ps (at SS) and 31 ps left (full_13).
