@@ -23,8 +23,8 @@ from line 7 down to line 0 and one up to line 0x3ffffffffff, host latency 4, 8 c
 which is the assertion that head never passes next-issue. With the mend the whole bench passes, and the run
 prints::
 
-    stride -1 stream to line 0: 16 reads, and the get of line 3 after snp_done hit with the new data
-    stride 1 stream to line 3ffffffffff: 16 reads, and the get of line 3fffffffffc after snp_done hit with the new data
+    stride -1 stream to line 0: 20 reads, and the get of line 3 after snp_done hit with the new data
+    stride 1 stream to line 3ffffffffff: 20 reads, and the get of line 3fffffffffc after snp_done hit with the new data
 
 ``make bench-48`` (in CI) runs the case at ``NUM_STREAMS`` = 48. The sign-off bench may not override a parameter of
 the design, so it compiles a copy of the top with that default, and the testbench takes the count as its own
