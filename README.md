@@ -194,7 +194,9 @@ Known weaknesses:
 - The line-space ends case's check that a get of the snooped line after `snp_done` returns `MISS` or the new data
   has failed only on a planted fault that takes away both the retire and the generation step of a snoop's bump
   (runs/full_15_line_space_ends.rst). Without the retire alone the get misses, and without the generation step
-  alone every run of the bench and of `make bench-48` passes.
+  alone every run of the bench and of `make bench-48` passes. Every line in a window was issued in the stream's
+  present life, and issuing a line clears its slot (specification, Coherence, rule 2), so the step may change no
+  response once the retire works. That was reasoned and not proved.
 - The testbench cannot catch the mutants `adopt3` reset value inverted and `u_hit.reset` stuck at 0. `make formal`
   proves the first equivalent by k-induction, and the second equivalent at the response port for resets of three
   edges or more (the interface asks for 16). With a two-edge reset the second gives a spurious response. full_13's
