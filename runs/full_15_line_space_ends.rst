@@ -180,6 +180,55 @@ runs/excerpts/full_15_place_cts_grt.txt.
 The tree stage now sees the tree close to how routing builds it, and it repairs the timing that the ECO stage had
 repaired before (full_13 went into the ECO at -114.2 ps of routed setup). The hold repair on the estimate ran for two
 hours, mostly on the completion inputs and the line buffer's write data, and did not reach its margin, as on full_13.
-The detailed route was stopped in its second optimization round (62,978 violations after the first round of
-routing, 15,590 after the first optimization round) when the time for landing ran out, so global route is the last
-saved stage. Routed timing was not read in this pass. The stage report of the tree (``make cts-report``) was not run.
+The first attempt at detailed route was stopped in its second optimization round when the time for landing ran out.
+The stage report of the tree (``make cts-report``) was not run.
+
+Detailed route, ECO and fix stage
+---------------------------------
+
+The same command, run again in the checkout with the saved build folder, resumed at detailed route. The router
+repeated the stopped attempt's first rounds exactly (62,978 and 15,590 violations) and ended with none after 13
+rounds in 1 hour 27 minutes, with 1,020,988 um of wire and 1,449,035 vias. Lines of the stage logs are in
+runs/excerpts/full_15_route_eco.txt.
+
+The routed database read -111.1 ps of setup and -87.4 ps of hold on its extracted parasitics, close to full_13
+(-114.2 ps and -101.2 ps). A query of the 2,000 worst setup endpoints (runs/excerpts/full_15_routed_setup_groups.txt)
+found 804 below 0 ps, nearly all in the stream table: the window bounds ``low_q`` and ``high_q`` from ``retire``
+(175 endpoints), from the bounds themselves (215), from the stride (71) and from ``line_plus3`` (80), and the
+window gate enables. The worst path runs from ``g_entry[15].low_q[12]``, an SDFHx1 that drives 9 pins at 366 ps of
+slew, through the window compare to the enable of a clone of the entry's window gate, whose leaf is clocked 251 ps
+before the launching register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full_13
+     - full_15
+   * - routed database, setup and hold
+     - -114.2 ps, -101.2 ps
+     - -111.1 ps, -87.4 ps
+   * - after the ECO, on its own estimate
+     - +4.5 ps, +10.0 ps
+     - -36.4 ps, -13.4 ps (2,911 cells changed)
+   * - ECO's routed database, read by the fix stage
+     - -13.2 ps, -0.4 ps
+     - -79.2 ps, -20.3 ps
+   * - after the fix stage
+     - +10.0 ps, +5.9 ps (sign-off)
+     - -43.6 ps on 28 endpoints, -3.7 ps on 1 (52 and 59 cells swapped)
+
+The ECO's setup repair, which only sizes cells, swaps threshold voltages and swaps pins, stopped at -20.7 ps on its
+estimate with 128 endpoints under its 10 ps margin, and its hold repair stopped at -13.4 ps on the line buffer's write
+data, whose setup is also critical. The routed result read 43 ps worse than the estimate (full_13: 18 ps). The ECO's
+detailed route stopped once on a pin without access point (DRT-1231, ``u_ort.g_entry[62].word[4]``), as on
+full_11 and full_13, and the second attempt converged from 57,705 violations to none. The fix stage then swapped
+4 tree drivers to SLVT, balanced the port registers of ``clk_core`` to -49.9 to +50.8 ps of the mean arrival
+(limit 58.8 ps), and brought setup to -43.6 ps and hold to -3.7 ps. A gated leaf of the outstanding-read table
+(``clkbuf_2_3__f_u_ort.g_entry[27].gclk``) still drives a pin at 84.1 ps at the slow corner after its swap.
+
+A second repair round was tried on the fix stage's database outside the flow, without placement or routing
+(runs/excerpts/full_15_second_round_trial.txt). With buffering and cloning allowed, ``repair_timing -setup`` on the
+fix stage's extracted parasitics reached +10.0 ps with 86 cells resized (4 scan flops among them), 2 buffers
+inserted, 5 removed and 28 pin swaps, and hold read -4.9 ps on 4 endpoints after it. This suggests that the 28
+endpoints can be closed by a round of that kind on the routed database. It was not placed, routed or signed off.
