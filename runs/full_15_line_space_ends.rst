@@ -232,3 +232,28 @@ A second repair round was tried on the fix stage's database outside the flow, wi
 fix stage's extracted parasitics reached +10.0 ps with 86 cells resized (4 scan flops among them), 2 buffers
 inserted, 5 removed and 28 pin swaps, and hold read -4.9 ps on 4 endpoints after it. This suggests that the 28
 endpoints can be closed by a round of that kind on the routed database. It was not placed, routed or signed off.
+
+Sign-off
+--------
+
+The ``signoff`` command, run by the same ``make signoff`` on the final database, ended::
+
+    SIGNOFF FAIL taiyi_rpc (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+with these misses (runs/excerpts/full_15_signoff.txt)::
+
+    fail setup/func/SS: -0.043644 ns (at least 0), u_stream_table.valid[4]$_SDFFE_PP0P_/QN to
+    u_stream_table.g_entry[19].low_q[4]$_DFF_P_/D; 28 of 40065 endpoints miss, by 0.2017 ns in all
+    fail hold/func/FF: -0.003737 ns (at least 0), u_fill.g_bank[1].g_entry[0].data_q[24]$_DFF_P_/QN to
+    u_line_buffer.u_bank1_slice0.u_macro/wd_in[24]; 1 of 40055 endpoints miss, by 0.003737 ns in all
+    fail slew/func/TT: 82.494 ps (at most 60), u_ort.g_entry[27].word[30]$_DFF_P_/CLK; 11 of 19191 pins over
+
+The shift mode misses hold and clock slew on the same pins. Setup and hold equal the fix stage's own figures. DRC,
+LVS, routing, equivalence, gate simulation, crossings and the electrical checks pass, the port registers lie within
+50.8 ps of the mean arrival on ``clk_core`` (limit 58.8 ps), IR drop is 1.96% on VDD and 1.63% on VSS, and power is
+69.2 mW at TT. The record check wrote the run's 16 figures, which are kept as
+runs/excerpts/full_15_signoff_figures.csv, and runs/signoff.csv keeps full_14's signed-off figures.
+
+The slow clock leaf was not traced in this pass. Its driver was sized up by the ECO's tree step and swapped to SLVT by
+the fix stage, and it still reads 84.1 ps at the slow corner, so its wire rather than its driver appears to set the slew.
