@@ -550,12 +550,12 @@ until a run reaches global and detailed routing.
      - 123,126 cells without fill
    * - full_15 (record: full_15_line_space_ends.rst)
      - commits 1862a2a (end flag at the ends of the line address space) and 6e07c12 (clock wires estimated on M2 to M4), every stage from synthesis
-     - global route saved, detailed route stopped in its second round (15,590 violations after the first), not judged by sign-off
-     - +10.3 ps at the end of the tree stage's repair (with its 10 ps margin)
-     - not read
-     - not read
-     - -66.4 ps at the tree stage (with its 20 ps margin)
+     - GDS, make signoff resumed at detailed route: SIGNOFF FAIL on slack and on clock slew (82.5 ps at TT on 11 pins of one gated leaf of the outstanding-read table, limit 60 ps)
+     - -43.6 ps on 28 endpoints (-79.2 ps before the fix stage, -111.1 ps before the ECO)
+     - -201.7 ps
+     - met (not read apart)
+     - -3.7 ps at FF on 1 endpoint (line buffer write data)
      - 0 (1,251,041 um)
-     -
-     - not read
-     - 126,033 placed cells after the tree stage
+     - 0 route markers after the ECO's second route attempt; drc passes
+     - 18,317 um2
+     - 127,937 standard cells (SLVT check)

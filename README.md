@@ -14,35 +14,46 @@ passes reproduced cell for cell: the eight data macros as four slice pairs aroun
 mirrored as a ninth column with their pins east, the history macro in the south-east corner, and the M7 straps of the
 eight bump columns. The channel of slice 3, the fourth from the west, is kept free of cells by a soft placement
 blockage during global placement. runs/taiyi_rpc_full_13_routed.png is the routed block of full_13, which full_14
-rebuilt with the same DEF.
+rebuilt with the same DEF, and runs/taiyi_rpc_full_15_routed.png that of full_15.
 
 ## Status
 
-The RTL of this checkout is **not signed off yet**. Commit 1862a2a changed the stream table and the detector so that
+The RTL of this checkout is **not signed off**. Commit 1862a2a changed the stream table and the detector so that
 no stream window wraps at the ends of the line address space, where a snoop could miss a stream and a get after
 `snp_done` could hit stale data (runs/full_15_line_space_ends.rst). Commit 6e07c12 moved the tree stage's clock wire
 estimate from M5 to the average of M2 to M4, and commit 16395dd copied the locked limits with the outline goal
-(die_area_um2). The layout run of these commits, full_15 (`make signoff SIGNOFF_RECORD=--record` in the checkout,
-from an empty build folder, 8 threads), was stopped in detailed route (its second optimization round, 15,590 violations after the first) when the time for
-this landing ran out, so the last saved stage is global route. Its
-databases up to the last finished stage are kept in the build folder, and the same command resumes it. No check of
-the `signoff` command has judged the new layout, so sign-off of this RTL is open.
+(die_area_um2). The layout run of these commits, full_15, built every stage from synthesis to GDS with
+`make signoff SIGNOFF_RECORD=--record` on 8 threads (started from an empty build folder, stopped in detailed route
+for one landing and resumed from the saved global route on commit a213723 and later, whose changes after a213723
+touch only the testbench, documents and records). The `signoff` command ended `SIGNOFF FAIL`
+(runs/excerpts/full_15_signoff.txt):
 
-What full_15 gave so far: the floorplan starts at 46.47% utilization (15,278 um2 of cells, against 46.29% on full_14,
-within the check's 46.5%); global placement needed 13 rounds of routability inflation and took 30 minutes (full_14:
-17 minutes); the tree stage, now timing the leaf nets at about their routed resistance, found 1,614 setup endpoints
-below its 10 ps margin, where full_13's found 16, and repaired setup to +10.3 ps (1,236 cells resized, 52 buffers).
-Its hold repair started from -197.1 ps (with the 20 ps margin) on 19,483 endpoints, led by the completion inputs, and
-stopped at -66.4 ps with 6.3% more cell area (full_13's tree stage: -66.2 ps). The stage took 2 hours 8 minutes
-(full_14: 30 minutes). Global route ended with no overflow on any layer, 1,251,041 um (full_14: 1,150,560 um).
-The function checks of the new RTL pass: `make bench` with the line-space ends in the snoop wrap run,
-coverage (711 of 711 lines, 324 of 325 branches) and mutants (30 of 30, and 19 of 20 control mutants with the
-`adopt3` reset value as the survivor that `make formal` proves equivalent) in `make ci-signoff` on commit e1a0eb1, `make ci` in a clean clone on commit 528598c (51
-minutes, runs/excerpts/ci_528598c_summary.txt), and `make formal` on commit 1862a2a (all seven tasks as expected).
-The lock check passes with the new limits file.
+| Check | full_15 | Limit |
+|---|---|---|
+| setup, func at SS | -43.6 ps, 28 of 40,065 endpoints, all in the stream table's window logic (`u_stream_table.valid[4]` to `g_entry[19].low_q[4]`) | 0 |
+| hold, func and shift at FF | -3.7 ps on 1 endpoint (`u_fill.g_bank[1].g_entry[0].data_q[24]` to the line buffer's `wd_in[24]`) | 0 |
+| clock slew at TT, both modes | 82.5 ps at `u_ort.g_entry[27].word[30]/CLK`, 11 of 19,191 pins over | 60 ps |
+| every other check | 26 passed, among them DRC, LVS, routing, equivalence, gate simulation, crossings, electrical (worst data slew 311.9 ps against 320 ps), port skew (50.8 ps on clk_core against 58.8 ps), IR drop (1.96% VDD, 1.63% VSS) and power (69.2 mW at TT) | |
 
-Until full_15 is signed off, the sign-off below and every figure of the table belong to full_14 and full_13, the
-RTL of commit e259258 and the M5 clock wire estimate.
+The sign-off's setup and hold figures equal the fix stage's own on its extracted parasitics. The routed database
+read -111.1 ps of setup before the ECO (full_13: -114.2 ps), but the ECO, which only sizes cells and swaps threshold
+voltages and pins on routed nets, stopped at -36.4 ps on its estimate and -79.2 ps once routed (full_13: +4.5 and
+-13.2 ps). A second repair round with buffering allowed, tried on the fix stage's database and its parasitics without
+placing or routing, reached +10.0 ps with 86 cells resized and 2 buffers added
+(runs/excerpts/full_15_second_round_trial.txt). The slow clock leaf was not traced. Of the own checks, the scan shift
+and four-state simulations, the SLVT share (1.49%), the starting utilization (46.47%) and the layer checks pass,
+and the clock slew check fails on the same leaf at every mode and corner (84.1 ps at worst, at FF and SS;
+runs/excerpts/full_15_own_checks.txt). The build folder holds full_15's databases.
+
+The function checks of the new RTL pass: `make bench` with the line-space ends in the snoop wrap run, `make bench-48`
+(the ends case at 48 streams, in CI), coverage (711 of 711 lines, 324 of 325 branches) and mutants (30 of 30, and
+19 of 20 control mutants with the `adopt3` reset value as the survivor that `make formal` proves equivalent) in
+`make ci-signoff` on commit 3f91be3 (runs/excerpts/ci_signoff_3f91be3.txt) and again inside full_15's sign-off,
+`make ci` in a clean clone on commit 9702e5f (49 minutes, runs/excerpts/ci_9702e5f_summary.txt), and `make formal`
+on commit 1862a2a (all seven tasks as expected). The lock check passes with the new limits file.
+
+The sign-off below and every figure of the table belong to full_14 and full_13, the RTL of commit e259258 and the
+M5 clock wire estimate.
 
 The RTL of commit e259258 is **signed off by the `signoff` command**. In a clone with no build
 folder, `make eco` on commit 60fcc3d and then `make signoff SIGNOFF_RECORD=--record` on commit 95559ed, whose only
@@ -151,7 +162,7 @@ run, with no failed step).
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`, four
 runs with no error found, last at commit a213723 in 184 to 310 s each on 4 threads beside a detailed route,
 runs/excerpts/model_a213723.txt; a first attempt on 3 threads ran past the 300 s limit in the message model's
-liveness phase); the RTL at full size; the reference model and testbench (12 runs);
+liveness phase); the RTL at full size; the reference model and testbench (12 runs, and `make bench-48` at 48 streams);
 coverage and mutants in CI; formal equivalence of the mutant survivors (`make formal`, all 7 tasks as expected
 at commit 1862a2a); review row O1, closed by the stream jump; the constraints of both
 modes; the derived M1-M7 platform; the flow through placement, the clock tree, global and detailed route, ECO, the
@@ -166,9 +177,11 @@ rebuilt unchanged: GDS, DEF, netlist,
 SPEF, SDC, a timing model per corner, each in a session of its own, and the abstract with the top's M7 tracks open.
 
 Open:
-- Sign-off of the RTL of commit 1862a2a: the layout run full_15 is to be finished from its last saved stage with
-  `make signoff SIGNOFF_RECORD=--record`, then the records, the figures of this page and the hand-off views
-  (`make handoff`) are to be renewed from it.
+- Sign-off of the RTL of commit 1862a2a: full_15 misses setup by 43.6 ps on 28 endpoints, hold by 3.7 ps on 1 and
+  the clock slew limit on one gated leaf of the outstanding-read table. The next step is a second repair round on
+  the routed database as a flow stage between the ECO and the fix stage, with buffering allowed in its setup repair,
+  and a look at the slow leaf's route. The records, the figures of this page and the hand-off views (`make handoff`)
+  are then to be renewed. The last hand-off views were written from full_13.
 - The margins are still small on three figures: setup +10.0 ps and clk_core port skew 50.3 ps against 58.8 ps, both
   at the fix stage's targets, and hold +5.9 ps at FF on an input path of the completion link
   (`cpl_data[33]` to `u_fill.cpl_q_data[33]`). The clock and data slews have 3.4 ps (at SS) and 31 ps left (full_13).
@@ -180,8 +193,8 @@ Open:
   hold at -66.2 ps. The ECO and the fix stage close both (runs/full_14_clean_rebuild.rst).
 - The ECO's detailed route stops on pins of untouched flops without an access point (DRT-1231), so it routes every
   scan input and test input net again, and after a stop it takes away the wires of that pin's cell and routes
-  again in a new process, up to three times. The cause of the stops was not found. On full_11 and full_13 the route
-  stopped once and the second attempt converged to 0 violations. full_09, full_10 and full_12 never stop. A router run
+  again in a new process, up to three times. The cause of the stops was not found. On full_11, full_13 and full_15 the
+  route stopped once and the second attempt converged to 0 violations. full_09, full_10 and full_12 never stop. A router run
   on a few changed nets in the fix stage's first version stopped on the same error and left 198 violations, and
   the fix stage routes nothing.
 - The placed instance count is more than twice the plan's estimate, because the stream table's per-stream adders
