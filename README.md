@@ -30,7 +30,7 @@ touch only the testbench, documents and records). The `signoff` command ended `S
 
 | Check | full_15 | Limit |
 |---|---|---|
-| setup, func at SS | -43.6 ps, 28 of 40,065 endpoints, all in the stream table's window logic (`u_stream_table.valid[4]` to `g_entry[19].low_q[4]`) | 0 |
+| setup, func at SS | -43.6 ps, 28 of 40,065 endpoints, the worst in the stream table's window logic (`u_stream_table.valid[4]` to `g_entry[19].low_q[4]`) | 0 |
 | hold, func and shift at FF | -3.7 ps on 1 endpoint (`u_fill.g_bank[1].g_entry[0].data_q[24]` to the line buffer's `wd_in[24]`) | 0 |
 | clock slew at TT, both modes | 82.5 ps at `u_ort.g_entry[27].word[30]/CLK`, 11 of 19,191 pins over | 60 ps |
 | every other check | 26 passed, among them DRC, LVS, routing, equivalence, gate simulation, crossings, electrical (worst data slew 311.9 ps against 320 ps), port skew (50.8 ps on clk_core against 58.8 ps), IR drop (1.96% VDD, 1.63% VSS) and power (69.2 mW at TT) | |
