@@ -42,7 +42,8 @@ PLACE_INPUTS = $(addprefix $(FLOW_TCL)/,place.tcl scan_stitch.tcl scan_netlist.t
 CTS_INPUTS = $(addprefix $(FLOW_TCL)/,pre_cts.tcl post_cts.tcl clock_split.tcl)
 GRT_INPUTS = $(FLOW_TCL)/pre_global_route.tcl $(FLOW_TCL)/clock_split.tcl $(FLOW_TCL)/routing_layers.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco.tcl eco_route.tcl detours.tcl routing_layers.tcl)
+ECO_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco.tcl eco_route.tcl detours.tcl routing_layers.tcl clock_split.tcl)
+ECO2_INPUTS = $(ECO_INPUTS)
 FIX_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco_fix.tcl detours.tcl)
 FINAL_INPUTS = $(FLOW_CONFIG)
 
@@ -73,6 +74,7 @@ CTS_HASH = $(call content_hash,$(CTS_INPUTS),$(PLACE_HASH) $(call config_until,g
 GRT_HASH = $(call content_hash,$(GRT_INPUTS),$(CTS_HASH) $(call config_until,detailed route))
 ROUTE_HASH = $(call content_hash,$(ROUTE_INPUTS),$(GRT_HASH) $(call config_until,finishing))
 ECO_HASH = $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_ROUND))
+ECO2_HASH = $(call content_hash,$(ECO2_INPUTS),$(ECO_HASH) $(ECO2_ROUND))
 FIX_HASH = $(call content_hash,$(FIX_INPUTS),$(ECO_HASH) $(ECO_FIX))
 FINAL_HASH = $(call content_hash,$(FINAL_INPUTS),$(FIX_HASH))
 
@@ -84,11 +86,12 @@ $(eval $(call stamp_rule,cts,$$(CTS_HASH)))
 $(eval $(call stamp_rule,grt,$$(GRT_HASH)))
 $(eval $(call stamp_rule,route,$$(ROUTE_HASH)))
 $(eval $(call stamp_rule,eco,$$(ECO_HASH)))
+$(eval $(call stamp_rule,eco2,$$(ECO2_HASH)))
 $(eval $(call stamp_rule,fix,$$(FIX_HASH)))
 $(eval $(call stamp_rule,final,$$(FINAL_HASH)))
 
 .PHONY: FORCE platform synth outline floorplan place place-report place-repair place-image \
-	place-finish cts grt route eco fix final layout-image elapsed cts-report grt-report route-report final-report
+	place-finish cts grt route eco eco2 fix final layout-image elapsed cts-report grt-report route-report final-report
 
 SOURCES_TOML = $(FLOW_ROOT)/signoff/taiyi_rpc.sources.toml
 
@@ -149,6 +152,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_4_eco.odb
+eco2: $(FLOW_RESULTS)/5_4_eco2.odb
 fix: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 
@@ -170,19 +174,37 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/5_1_
 
 # the eco repairs on the extracted parasitics of the routed database, and its detailed
 # route writes 5_4_eco.odb. the route is run again, up to three times, when it stops on
-# a pin without access point. a second round of the same repair on its database stopped
-# on nets whose fresh global route misses a pin (RSZ-0074), so the stage after it
-# estimates no net.
-ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0 SLEW_MARGIN=10
+# a pin without access point. a net whose fresh global route misses a pin (RSZ-0074)
+# is left as routed and the repair starts again (eco.tcl).
+ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0 SLEW_MARGIN=10 \
+	ECO_BUFFERING=0 ECO_SPLIT_SLEW=0
+
+# outside the chain and outside CI: a second round on the first round's routed
+# database, in the same way, with buffering and gate cloning in the setup repair, the
+# tree nets still slower than 55 ps split (5 ps under the limit, for the route of the
+# new branch), and the nets that the router took the long way round routed again. on
+# full_15's ECO database it stops in its first slew repair (RSZ-0074 on 11 nets in
+# turn, over the retry bound of 10), so the fix stage still reads 5_4_eco.
+ECO2_ROUND = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_4_eco2 ECO_DETOURS=1 SLEW_MARGIN=10 \
+	ECO_BUFFERING=1 ECO_SPLIT_SLEW=55
+
+# eco_round: stage name, round settings
+define eco_round
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract $(2)
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=$(1) $(2)
+	for attempt in 1 2 3 4; do \
+	    $(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt $(2) && break; \
+	    test $$attempt -lt 4 && test -f $(FLOW_RESULTS)/$(1)_retry || exit 1; \
+	done
+endef
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcell.odb
 	rm -f $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
-	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract $(ECO_ROUND)
-	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_ROUND)
-	for attempt in 1 2 3 4; do \
-	    $(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt $(ECO_ROUND) && break; \
-	    test $$attempt -lt 4 && test -f $(FLOW_RESULTS)/5_4_eco_retry || exit 1; \
-	done
+	$(call eco_round,5_4_eco,$(ECO_ROUND))
+
+$(FLOW_RESULTS)/5_4_eco2.odb: $(FLOW_STAMPS)/eco2.hash $(FLOW_RESULTS)/5_4_eco.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco2*
+	$(call eco_round,5_4_eco2,$(ECO2_ROUND))
 
 # the fix stage times the eco's routed database on its extracted parasitics and swaps
 # cells for their twins of another threshold voltage, which moves no cell and no wire:

@@ -559,3 +559,14 @@ until a run reaches global and detailed routing.
      - 0 route markers after the ECO's second route attempt; drc passes
      - 18,317 um2
      - 127,937 standard cells (SLVT check)
+   * - full_16 (record: full_16_second_round.rst)
+     - commit 1862a2a, full_15's stages through detailed route; ECO rebuilt, then the second ECO round (make eco2)
+     - second ECO round: stopped in its first slew repair (RSZ-0074 on 11 nets in turn); no fix, final or sign-off
+     - -79.2 ps read at the round's start (the ECO's routed database, as in full_15)
+     - not read
+     - not read
+     - -20.3 ps read at the round's start
+     - not read
+     - not read
+     - not read
+     - not read

@@ -133,11 +133,42 @@ foreach pass {1 2} {
     utl::info FLW 957 "[llength $drivers] tree nets over $::env(CLOCK_SLEW_TARGET) ps, $resized drivers sized up"
 }
 
-# setup by sizing, threshold voltage and pin swaps
-# a repair that buffers routed nets failed on 10 drivers (RSZ-0075) and left
-# thousands of nets to route again, so the routed nets keep their wires here.
+# split tree nets
+# a leaf net can stay slow with its largest driver, when its wire is long for its
+# load: in full_15 a BUFx24 at SLVT drove one u_ort gated leaf at 84 ps, 19 flops over
+# 30 by 14 um with the driver at one end. the second round splits every tree net that
+# is still over ECO_SPLIT_SLEW as the tree stage does (clock_split.tcl), before the
+# timing repair, so that setup and hold are repaired on the split tree, and sizes the
+# drivers again. ECO_SPLIT_SLEW of 0 splits nothing.
+if {$::env(ECO_SPLIT_SLEW) > 0} {
+    source $::env(FLOW_SCRIPTS)/clock_split.tcl
+    set split [split_slow_clock_nets [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)] $::env(ECO_SPLIT_SLEW)]
+    utl::info FLW 988 "$split tree nets over $::env(ECO_SPLIT_SLEW) ps split"
+    if {$split > 0} {
+        set drivers [slow_clock_drivers $::env(CLOCK_SLEW_TARGET)]
+        set resized 0
+        foreach inst $drivers {
+            set master [get_property $inst ref_name]
+            if {[dict exists $next_size $master]} {
+                replace_cell $inst [dict get $next_size $master]
+                incr resized
+            }
+        }
+        utl::info FLW 957 "[llength $drivers] tree nets over $::env(CLOCK_SLEW_TARGET) ps after the split, $resized drivers sized up"
+    }
+}
+
+# setup
+# in the first round, sizing, threshold voltage and pin swaps alone: a repair that
+# buffered the routed nets there failed on 10 drivers (RSZ-0075) and left thousands of
+# nets to route again. the second round (ECO_BUFFERING 1) starts with tens of
+# failing endpoints and may buffer and clone gates too. on full_15's fixed database a
+# trial of that repair (outside the flow) took the estimated setup slack from -43.6 to
+# +10.0 ps with 2 buffers in, 5 out, 86 cells resized and 28 pin swaps, where sizing
+# alone had stopped at -36.4 ps in the first round.
+set setup_options [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning}}]
 repair_around_broken_nets {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -verbose}
+    {*}$setup_options -verbose}
 
 # hold with delay cells, at both corners
 # the platform's *xp* pattern bars the HB delay cells along with the weak cells. a

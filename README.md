@@ -35,12 +35,21 @@ touch only the testbench, documents and records). The `signoff` command ended `S
 | clock slew at TT, both modes | 82.5 ps at `u_ort.g_entry[27].word[30]/CLK`, 11 of 19,191 pins over | 60 ps |
 | every other check | 26 passed, among them DRC, LVS, routing, equivalence, gate simulation, crossings, electrical (worst data slew 311.9 ps against 320 ps), port skew (50.8 ps on clk_core against 58.8 ps), IR drop (1.96% VDD, 1.63% VSS) and power (69.2 mW at TT) | |
 
+A second ECO round, `make eco2` (buffering in its setup repair, tree nets over 55 ps split, detoured nets routed
+again), was added and tried on full_15's ECO database and stopped in its first slew repair: the global route of the
+ECO'd design misses a pin of 42 nets (EST-0026), and the repair stopped on such nets (RSZ-0074) more often than its
+bound of 10 retries (full_16, runs/full_16_second_round.rst, runs/excerpts/full_16_second_round.txt). The round is
+outside the chain to GDS, which still runs the fix stage on the first round's database, so the flow's result is
+full_15's. The slow clock leaf is traced there: a BUFx24 at SLVT drives 19 flops with 14.7 fF of wire, and the
+slowest pins are the flops 13 um west of the driver, away from most of its loads. Open next: leave the EST-0026 nets
+as routed at the start of the round, raise the retry bound, and take the round into the chain once it routes.
+
 The sign-off's setup and hold figures equal the fix stage's own on its extracted parasitics. The routed database
 read -111.1 ps of setup before the ECO (full_13: -114.2 ps), but the ECO, which only sizes cells and swaps threshold
 voltages and pins on routed nets, stopped at -36.4 ps on its estimate and -79.2 ps once routed (full_13: +4.5 and
 -13.2 ps). A second repair round with buffering allowed, tried on the fix stage's database and its parasitics without
 placing or routing, reached +10.0 ps with 86 cells resized and 2 buffers added
-(runs/excerpts/full_15_second_round_trial.txt). The slow clock leaf was not traced. Of the own checks, the scan shift
+(runs/excerpts/full_15_second_round_trial.txt). Of the own checks, the scan shift
 and four-state simulations, the SLVT share (1.49%), the starting utilization (46.47%) and the layer checks pass,
 and the clock slew check fails on the same leaf at every mode and corner (84.1 ps at worst, at FF and SS;
 runs/excerpts/full_15_own_checks.txt). The build folder holds full_15's databases.
@@ -114,7 +123,8 @@ The steps that led there:
   net again, because it stopped on pins of untouched flops without an access point (DRT-1231) in three trials.
   On full_08 it changed 892 cells and reached +10.1 ps setup and -1.5 ps hold on its own parasitics, which
   sign-off read as -11.3 ps and +1.6 ps. A second ECO round of the same kind stopped on nets whose fresh global
-  route misses a pin (RSZ-0074), on full_07 and on full_08, and is not part of the flow.
+  route misses a pin (RSZ-0074), on full_07 and on full_08, and, as `make eco2` with buffering, on full_15's ECO
+  database (full_16); it is not part of the chain to GDS.
 - The earlier figures are in runs/: full_04 (`SIGNOFF OPEN` with slack, clocks and electrical open), full_05 and
   full_07 (setup -57.3 ps, hold -7.7 ps at FF, one detoured clock leaf at 702 ps), full_06 (a target density of
   0.50, with more detours and -1.7 ns of routed setup slack) and full_08 (`SIGNOFF FAIL` on setup -11.3 ps and a
@@ -178,9 +188,10 @@ SPEF, SDC, a timing model per corner, each in a session of its own, and the abst
 
 Open:
 - Sign-off of the RTL of commit 1862a2a: full_15 misses setup by 43.6 ps on 28 endpoints, hold by 3.7 ps on 1 and
-  the clock slew limit on one gated leaf of the outstanding-read table. The next step is a second repair round on
-  the routed database as a flow stage between the ECO and the fix stage, with buffering allowed in its setup repair,
-  and a look at the slow leaf's route. The records, the figures of this page and the hand-off views (`make handoff`)
+  the clock slew limit on one gated leaf of the outstanding-read table. The second repair round on the routed database
+  (`make eco2`, full_16) stops on nets whose global route misses a pin (RSZ-0074, 42 nets with EST-0026); the next
+  step is to leave those nets as routed from the start of the round, take the round into the chain between the ECO
+  and the fix stage, and split the slow leaf, which is wire-limited (runs/full_16_second_round.rst). The records, the figures of this page and the hand-off views (`make handoff`)
   are then to be renewed. The last hand-off views were written from full_13.
 - The margins are still small on three figures: setup +10.0 ps and clk_core port skew 50.3 ps against 58.8 ps, both
   at the fix stage's targets, and hold +5.9 ps at FF on an input path of the completion link
@@ -244,6 +255,7 @@ into build/ at build time.
 | `make model` | the Murphi protocol models (outside CI), about 12 minutes on 4 threads |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitch |
 | `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database, the threshold-voltage swaps on the ECO's database, and fill, GDS and extraction, each from the database before it |
+| `make eco2` | outside the chain to GDS: a second ECO round on the ECO's routed database, with buffering and tree-net splits; it stops in its first repair on full_15's database (runs/full_16_second_round.rst) |
 | `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI, 3 hours 50 minutes from an empty build folder on full_10, 4 hours 8 minutes on full_14 in two commands) |
 | `make handoff` | GDS, DEF, netlist, SPEF, SDC, a timing model per corner and the abstract with the top's M7 tracks open |
 | `make formal` | equivalence proofs of the two mutants that the testbench cannot catch (outside CI, about 7 minutes) |
