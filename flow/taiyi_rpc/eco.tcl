@@ -52,35 +52,63 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # a net whose fresh global route misses one of its pins stops the repair (RSZ-0074).
-# in the second round this happened on a net that the first round had buffered along
-# its detour. such a net is left as it is routed, and the repair starts again.
+# on the first round's routed database the global route above can miss a pin of tens
+# of nets (EST-0026), and the repair would stop on such nets one at a time. every
+# signal net that the estimate names is left as routed, with its extracted
+# parasitics, before the repair starts. a net that the repair's own incremental route
+# breaks is left as routed too, and the repair starts again, for as long as each
+# attempt names a net not held before.
 set log [file join $::env(LOG_DIR) $::env(ECO_NAME).log]
 set held {}
+proc log_text {} {
+    global log
+    after 2000
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+proc hold_net {name reason} {
+    global held
+    set name [string map {\\ {}} $name]
+    if {$name in $held} {
+        return 0
+    }
+    lappend held $name
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+    utl::warn FLW 964 "$name $reason, the repair leaves it as routed"
+    return 1
+}
+# tree nets are not held: the repair leaves them alone, and their drivers are sized below.
+foreach {match name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} [log_text]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    }
+    if {$net eq "NULL"} {
+        utl::error FLW 991 "no net $name, named by the global route estimate"
+    }
+    if {[$net getSigType] ne "CLOCK"} {
+        hold_net $name "misses a pin in the global route"
+    }
+}
+utl::info FLW 989 "[llength $held] nets with a pin missing from the global route held as routed"
 proc repair_around_broken_nets {command} {
-    global log held
     for {set attempt 1} {1} {incr attempt} {
         if {![catch {uplevel 1 $command} result]} {
             return
         }
-        if {$attempt > 10 || ![string match *RSZ-0074* $result]} {
+        if {![string match *RSZ-0074* $result]} {
             error $result
         }
-        after 2000
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
         set new 0
-        foreach {match name} [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '\S+' and net '(\S+)'} $text] {
-            if {$name ni $held} {
-                lappend held $name
-                set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
-                incr new
-                utl::warn FLW 964 "$name has no complete global route, the repair leaves it as routed"
-            }
+        foreach {match name} [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '\S+' and net '(\S+)'} [log_text]] {
+            incr new [hold_net $name "has no complete global route"]
         }
         if {$new == 0} {
             error $result
         }
+        utl::info FLW 990 "repair attempt $attempt stopped on a net without complete global route, started again"
     }
 }
 repair_around_broken_nets repair_design_helper
@@ -135,11 +163,11 @@ foreach pass {1 2} {
 
 # split tree nets
 # a leaf net can stay slow with its largest driver, when its wire is long for its
-# load: in full_15 a BUFx24 at SLVT drove one u_ort gated leaf at 84 ps, 19 flops over
-# 30 by 14 um with the driver at one end. the second round splits every tree net that
-# is still over ECO_SPLIT_SLEW as the tree stage does (clock_split.tcl), before the
-# timing repair, so that setup and hold are repaired on the split tree, and sizes the
-# drivers again. ECO_SPLIT_SLEW of 0 splits nothing.
+# load, such as a gated leaf of a few tens of flops with the driver at one end. the
+# second round splits every tree net that is still over ECO_SPLIT_SLEW as the tree
+# stage does (clock_split.tcl), before the timing repair, so that setup and hold are
+# repaired on the split tree, and sizes the drivers again. ECO_SPLIT_SLEW of 0 splits
+# nothing.
 if {$::env(ECO_SPLIT_SLEW) > 0} {
     source $::env(FLOW_SCRIPTS)/clock_split.tcl
     set split [split_slow_clock_nets [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)] $::env(ECO_SPLIT_SLEW)]
@@ -161,11 +189,9 @@ if {$::env(ECO_SPLIT_SLEW) > 0} {
 # setup
 # in the first round, sizing, threshold voltage and pin swaps alone: a repair that
 # buffered the routed nets there failed on 10 drivers (RSZ-0075) and left thousands of
-# nets to route again. the second round (ECO_BUFFERING 1) starts with tens of
-# failing endpoints and may buffer and clone gates too. on full_15's fixed database a
-# trial of that repair (outside the flow) took the estimated setup slack from -43.6 to
-# +10.0 ps with 2 buffers in, 5 out, 86 cells resized and 28 pin swaps, where sizing
-# alone had stopped at -36.4 ps in the first round.
+# nets to route again. the second round (ECO_BUFFERING 1) starts with far fewer
+# failing endpoints and may buffer and clone gates too, which closes paths that
+# sizing alone cannot.
 set setup_options [expr {$::env(ECO_BUFFERING) ? {} : {-skip_buffering -skip_gate_cloning}}]
 repair_around_broken_nets {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
     {*}$setup_options -verbose}
