@@ -1243,12 +1243,94 @@ module taiyi_rpc_tb #(
     host.hold_tag(tag, 0);
   endtask
 
+  task automatic ends_wait_reads(int count, int limit);
+    for (int n = 0; n < limit && ends_reads.size() < count; n++)
+      core_wait(1);
+  endtask
+
+  // a stream in every entry of the stream table in turn, from 130 lines before the end of the space up to its last
+  // line, so next-issue crosses into the last 128 lines, where the end flag is formed. Each source first takes the
+  // lowest free entry with a stream of depth 0 and stride 2, and its run replaces that stream in place, so the run of
+  // source 8 + k is held in entry k.
+  task automatic space_end_entries(int stride);
+    longint end_line;
+    longint first;
+    int wrong_runs;
+    end_line = stride < 0 ? 0 : (longint'(1) << 42) - 1;
+    first = end_line - 130 * stride;
+
+    credits_stop();
+    both_reset(0.5, 1);
+    core_wait_open();
+    core_wait(8);
+    ends_low = stride < 0 ? end_line : first;
+    ends_high = stride < 0 ? first : end_line;
+    ends_reads.delete();
+
+    // an entry for each source
+    cfg_write(REG_DEPTH, 0);
+    for (int k = 0; k < capacity; k++)
+      train(8 + k, 0, 2, 0);
+    idle_wait();
+    expect_reg(REG_STREAM_COUNT, capacity, 'h3f, $sformatf("stride %0d runs to line %0h: streams of depth 0", stride,
+                                                          end_line));
+    cfg_write(REG_DEPTH, 127);
+    credits_normal();
+
+    wrong_runs = 0;
+    for (int k = 0; k < capacity; k++) begin
+      int s;
+      int reads_before;
+      int made;
+      bit wrong;
+      string what;
+      s = 8 + k;
+      what = $sformatf("stride %0d stream of source %0d in entry %0d", stride, s, k);
+      reads_before = ends_reads.size();
+
+      // a full window of 127 lines, then head moved to next-issue for the last 4
+      for (int i = 3; i > 0; i--)
+        get_line(s, first - i * stride, 0);
+      ends_wait_reads(reads_before + 127, 400);
+      get_line(s, first + 126 * stride, 0);
+      ends_wait_reads(reads_before + 131, 200);
+
+      // head at the end of the space, with credits and room in the window
+      get_line(s, end_line - stride, 0);
+      idle_wait();
+      core_wait(30);
+
+      made = ends_reads.size() - reads_before;
+      wrong = 0;
+      checked();
+      if (made != 131) begin
+        fail($sformatf("%s: %0d reads from line %0h, expected 131 up to line %0h", what, made, first, end_line));
+        wrong = 1;
+      end
+      for (int i = 0; i < made && i < 131 && !wrong; i++) begin
+        checked();
+        if (ends_reads[reads_before + i] != first + i * stride) begin
+          fail($sformatf("%s: read %0d is line %0h, expected %0h", what, i, ends_reads[reads_before + i],
+                         first + i * stride));
+          wrong = 1;
+        end
+      end
+      wrong_runs += wrong;
+    end
+    expect_reg(REG_STREAM_COUNT, capacity, 'h3f, $sformatf("stride %0d runs to line %0h: streams after the runs", stride,
+                                                          end_line));
+    $display("stride %0d runs to line %0h in %0d entries: %0d reads, %0d runs wrong", stride, end_line, capacity,
+             ends_reads.size(), wrong_runs);
+  endtask
+
   task automatic test_snoop_edges();
     host.latency_min = 4;
     host.latency_max = 4;
     ends_active = 1;
     space_end(6, -1);
     space_end(5, 1);
+    space_end_entries(1);
+    space_end_entries(-1);
 
     // the model takes over again after a core reset
     core_reset(0.5);
