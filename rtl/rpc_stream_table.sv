@@ -101,11 +101,20 @@ module rpc_stream_table
 
     logic [LIMIT_W-1:0]  span;
     logic [STRIDE_W-2:0] magnitude;
+    logic [STRIDE_W:0]   low_sum;
 
     assign negative[e] = stride[e][STRIDE_W-1];
     assign next[e] = negative[e] ? low[e] : high[e];
-    // an issue whose step would leave the line address space is the stream's last, and next-issue stays on it
-    assign {at_end[e], next_plus[e]} = {1'b0, next[e]} + {{(LINE_W-STRIDE_W+1){stride[e][STRIDE_W-1]}}, stride[e]};
+    assign next_plus[e] = next[e] + {{(LINE_W-STRIDE_W){stride[e][STRIDE_W-1]}}, stride[e]};
+
+    // an issue whose step would leave the line address space is the stream's last, and next-issue stays on it.
+    // a stride moves at most 2^(STRIDE_W-1) lines, so the step leaves the space only from next-issue's last block
+    // of that many lines at either end: the bits above the block are all ones (upward) or all zeros (downward), and
+    // the sum of the bits inside the block and the stride carries out of it. this is the carry of the full add,
+    // taken without the carry chain through the upper bits.
+    assign low_sum = {2'b00, next[e][STRIDE_W-2:0]} + {stride[e][STRIDE_W-1], stride[e]};
+    assign at_end[e] = negative[e] ? ((~|low[e][LINE_W-1:STRIDE_W-1]) && low_sum[STRIDE_W])
+                                   : ((&high[e][LINE_W-1:STRIDE_W-1]) && low_sum[STRIDE_W-1]);
     assign magnitude = negative[e] ? -stride[e][STRIDE_W-2:0] : stride[e][STRIDE_W-2:0];
     assign span = high[e][LIMIT_W-1:0] - low[e][LIMIT_W-1:0];
     assign room[e] = span < limit[e];
