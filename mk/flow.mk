@@ -75,7 +75,7 @@ GRT_HASH = $(call content_hash,$(GRT_INPUTS),$(CTS_HASH) $(call config_until,det
 ROUTE_HASH = $(call content_hash,$(ROUTE_INPUTS),$(GRT_HASH) $(call config_until,finishing))
 ECO_HASH = $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_ROUND))
 ECO2_HASH = $(call content_hash,$(ECO2_INPUTS),$(ECO_HASH) $(ECO2_ROUND))
-FIX_HASH = $(call content_hash,$(FIX_INPUTS),$(ECO2_HASH) $(ECO_FIX))
+FIX_HASH = $(call content_hash,$(FIX_INPUTS),$(ECO_HASH) $(ECO_FIX))
 FINAL_HASH = $(call content_hash,$(FINAL_INPUTS),$(FIX_HASH))
 
 $(eval $(call stamp_rule,platform,$$(PLATFORM_HASH)))
@@ -179,11 +179,12 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/5_1_
 ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0 SLEW_MARGIN=10 \
 	ECO_BUFFERING=0 ECO_SPLIT_SLEW=0
 
-# a second round on the first round's routed database, in the same way, with buffering
-# and gate cloning in the setup repair, the tree nets still slower than 55 ps split
-# (5 ps under the limit, for the route of the new branch), and the nets that the
-# router took the long way round routed again. its detailed route writes
-# 5_4_eco2.odb, which the fix stage reads.
+# outside the chain and outside CI: a second round on the first round's routed
+# database, in the same way, with buffering and gate cloning in the setup repair, the
+# tree nets still slower than 55 ps split (5 ps under the limit, for the route of the
+# new branch), and the nets that the router took the long way round routed again. its
+# global route misses pins of tens of nets, and its first slew repair stops on such
+# nets one at a time (RSZ-0074), so it has not yet run to its end.
 ECO2_ROUND = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_4_eco2 ECO_DETOURS=1 SLEW_MARGIN=10 \
 	ECO_BUFFERING=1 ECO_SPLIT_SLEW=55
 
@@ -202,20 +203,20 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcel
 	$(call eco_round,5_4_eco,$(ECO_ROUND))
 
 $(FLOW_RESULTS)/5_4_eco2.odb: $(FLOW_STAMPS)/eco2.hash $(FLOW_RESULTS)/5_4_eco.odb
-	rm -f $(FLOW_RESULTS)/5_4_eco2* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
+	rm -f $(FLOW_RESULTS)/5_4_eco2*
 	$(call eco_round,5_4_eco2,$(ECO2_ROUND))
 
-# the fix stage times the second round's routed database on its extracted parasitics and swaps
+# the fix stage times the eco's routed database on its extracted parasitics and swaps
 # cells for their twins of another threshold voltage, which moves no cell and no wire:
 # tree drivers with a slow pin to the super-low one, clock buffers over early port
 # registers to the regular one and over late ones to the super-low one, cells on the
 # paths below the setup target to faster ones, and cells on the paths below the hold
 # target to slower ones.
-ECO_FIX = ECO_INPUT=5_4_eco2 ECO_INPUT_SDC=5_4_eco2.sdc ECO_NAME=5_5_fix \
+ECO_FIX = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_5_fix \
 	ECO_FIX_CLOCK_SLEW=58 ECO_FIX_PORT_MARGIN=8 ECO_FIX_SETUP_TARGET=10 ECO_FIX_HOLD_FLOOR=0 ECO_FIX_HOLD_TARGET=6 \
 	ECO_FIX_STEPS=60
 
-$(FLOW_RESULTS)/5_5_fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_RESULTS)/5_4_eco2.odb
+$(FLOW_RESULTS)/5_5_fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_RESULTS)/5_4_eco.odb
 	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_fix_extract $(ECO_FIX)
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix $(ECO_FIX)
