@@ -570,3 +570,25 @@ until a run reaches global and detailed routing.
      - not read
      - not read
      - not read
+   * - full_17 (record: full_17_rebuild_second_round.rst)
+     - commit 1862a2a, every stage from synthesis in a new build folder; the first ECO round, then the second round in the chain
+     - second ECO round: stopped in its setup repair (RSZ-0074 on a held net's driver), after 66 retries of its first slew repair; no fix, final or sign-off
+     - -111.1 ps routed, as full_15; -79.2 ps at the second round's start, -25.3 ps after its first 10 setup moves
+     - not read
+     - not read
+     - -87.4 ps routed, -20.3 ps at the second round's start
+     - 0 (1,251,041 um)
+     - 0 after detailed route and after the first round's second route attempt
+     - not read
+     - not read
+   * - full_18 (record: full_18_end_flag_upper_bits.rst)
+     - commit b392965 (end flag from next-issue's upper bits), every stage from synthesis
+     - first ECO round: repair at +5.1 ps setup and +10.0 ps hold on its estimate; its detailed route stopped by hand in the second attempt (the first stopped on DRT-1231)
+     - -84.2 ps routed (extracted parasitics)
+     - not read
+     - not read
+     - -81.6 ps routed
+     - 0 (1,143,020 um)
+     - 0 after detailed route
+     - not read
+     - not read
