@@ -175,15 +175,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash $(FLOW_RESULTS)/5_1_
 # the eco repairs on the extracted parasitics of the routed database, and its detailed
 # route writes 5_4_eco.odb. the route is run again, up to three times, when it stops on
 # a pin without access point. a net whose fresh global route misses a pin (RSZ-0074)
-# is left as routed and the repair starts again (eco.tcl). every tree net still over
-# 55 ps on the routed parasitics after its driver is sized is split by position, 5 ps
-# under the limit of 60 ps, for the route of the changed nets.
+# is left as routed and the repair starts again (eco.tcl). the split of slow tree nets
+# (ECO_SPLIT_SLEW) is off here: with three nets split on full_19, the repair after the
+# global route stopped on 220 nets in turn without a complete global route (RSZ-0074)
+# and did not finish.
 ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco ECO_DETOURS=0 SLEW_MARGIN=10 \
-	ECO_BUFFERING=0 ECO_SPLIT_SLEW=55
+	ECO_BUFFERING=0 ECO_SPLIT_SLEW=0
 
 # outside the chain and outside CI: a second round on the first round's routed
-# database, in the same way, with buffering and gate cloning in the setup repair, and
-# the nets that the router took the long way round routed again. its
+# database, in the same way, with buffering and gate cloning in the setup repair, the
+# tree nets still over 55 ps split (5 ps under the limit, for the route of the changed
+# nets), and the nets that the router took the long way round routed again. its
 # global route misses pins of tens of nets, and its first slew repair stops on such
 # nets one at a time (RSZ-0074), so it has not yet run to its end.
 ECO2_ROUND = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_4_eco2 ECO_DETOURS=1 SLEW_MARGIN=10 \

@@ -592,3 +592,14 @@ until a run reaches global and detailed routing.
      - 0 after detailed route
      - not read
      - not read
+   * - full_19 (record: full_19_eco_tree_split.rst)
+     - commit b392965, every stage from synthesis with the flow of commit e782e31 (tree nets over 55 ps split in the first ECO round)
+     - first ECO round: 3 tree nets split, then the repair stopped 220 times on RSZ-0074 and the round was stopped by hand; no ECO route, fix, final or sign-off
+     - -84.2 ps routed (extracted parasitics), as full_18
+     - not read
+     - not read
+     - -81.6 ps routed, as full_18
+     - 0 (1,143,020 um)
+     - 0 after detailed route
+     - not read
+     - not read

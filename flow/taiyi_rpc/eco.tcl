@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 
 # the tree on the extracted parasitics
-# the tree is sized and split before the global route below, since a netlist changed
+# the tree is sized and split before the global route below, since a new cell or net
 # after it stops the repair (EST-0104, inconsistent parasitics state).
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_NAME)_before.spef
@@ -186,6 +186,21 @@ if {$::env(ECO_SPLIT_SLEW) > 0} {
         }
     }
     utl::info FLW 988 "$split tree nets over $::env(ECO_SPLIT_SLEW) ps split"
+    # a new buffer stands on the cells of its loads, so it is legalized before the
+    # global route, with every other cell in place.
+    if {$split > 0} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {![string match eco_clock_split_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
 }
 
 # parasitics

@@ -39,6 +39,12 @@ full 42-bit add, with the same function (runs/full_18_end_flag_upper_bits.rst).
   corner, and `signoff run --release` passed on commit 21d163c. That RTL has the stale-data fault above.
 - Hand-off views (`make handoff`): written from full_13's final database on commit f0b14a3, that is, of the RTL
   without the rule. No views of the rule's RTL have been written.
+- full_19 (runs/full_19_eco_tree_split.rst) rebuilt this RTL from an empty build folder with the flow of commit
+  e782e31 and repeats full_18's figures through detailed route. Its first ECO round split every tree net over 55 ps
+  on the extracted parasitics (three nets), and its repair then stopped 220 times on nets without a complete global
+  route (RSZ-0074), so the round was stopped by hand. The ECO route, fix stage, GDS and sign-off have not run on it.
+  The chain's first round now has the split off and sizes the tree drivers before its global route; a trial of that
+  order on full_19's routed database passed the first repair, and the round has not run to its end with it.
 - The chain to GDS runs one ECO round and then the fix stage, as for full_13 to full_15. The second ECO round
   (`make eco2`, outside the chain) leaves as routed the nets whose global route misses a pin (EST-0026), but on
   full_17 its first slew repair stopped on 66 further nets in turn and its setup repair on the driver of a held net,
@@ -77,6 +83,11 @@ runs/excerpts/full_15_signoff_figures.csv; runs/signoff.csv keeps full_14's sign
 and full_14 come from their `make signoff` runs (runs/full_13_jump_rule.rst, runs/full_14_clean_rebuild.rst).
 
 Open:
+- The clock slew of the outstanding-read leaves (Known issues). eco.tcl can split the slow tree nets by position
+  (`ECO_SPLIT_SLEW`), but with three nets split on full_19 the first round's repair stopped on 220 nets in turn
+  without a complete global route (RSZ-0074) and did not finish, and neither legalizing the new buffers nor holding
+  the nets of the moved loads removed the stops in trials (runs/full_19_eco_tree_split.rst). The chain's first round
+  has the split off; `make eco2` has it at 55 ps.
 - Sign-off of this RTL. full_18 has its first ECO round's repair at +5.1 ps and +10.0 ps on the estimate; its
   route, the fix stage, `make signoff` and the hand-off views are to follow. full_15, on the RTL with the full carry,
   missed setup by 43.6 ps on 28 endpoints in the stream table's window logic, hold by 3.7 ps on one line buffer write
@@ -93,7 +104,21 @@ Open:
 - The placed instance count (107,935 after global placement on full_04) is more than twice the plan's estimate of 50,000,
   because the stream table's per-stream adders and window comparators are larger than planned.
 
+Known issues:
+- Clock slew on the gated leaves of the outstanding-read table, on the layout of commit 8c5d90d built from a clean
+  checkout (reported with these names and figures; that layout was not read here, and no layout of the present
+  flow has reached GDS):
+  `taiyi_rpc:electrical:slew/func/SS` 7 pins over, worst `u_ort.g_entry[28].word[41]$_DFF_P_/CLK` 68.38 ps (at most
+  60 ps); `taiyi_rpc:electrical:slew/func/TT` 5 pins over, worst the same pin at 66.67 ps;
+  `taiyi_rpc:electrical:slew/func/FF` 5 pins over, 67.39 ps; `taiyi_rpc:electrical:slew/shift/SS` 7 pins over,
+  68.38 ps; and two further `taiyi_rpc:electrical` items, not named in the report. The limit is the constraints'
+  `set_max_transition 60 -clock_path`. The chain's first ECO round does not split tree nets (Open), so its
+  layouts are expected to miss in the same way.
+
 Known weaknesses:
+- The ECO round's split reads the routed database before the round's own route. A leaf whose wires the round takes
+  away, because one of its flops changed, is routed again after the split and is read next at the fix stage, which
+  can only swap its driver's threshold voltage.
 - The sign-off bench may not override a parameter of the design, so `make bench-48` builds the testbench on a copy of
   the top whose `NUM_STREAMS` default is 48. Its snoop wrap run gives the same counts at 48 streams as at 24. The
   ends case fills the table in each of its runs, since it runs a stream to each end of the line space in every entry
