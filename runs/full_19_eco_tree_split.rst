@@ -67,3 +67,13 @@ one of its flops changed, is routed again after the split and is not read again 
 threshold voltages. The leaf of ``g_entry[28]`` reads 57.4 ps on full_19's routed database before the drivers are sized (the trial
 without sizing split it) and under 55 ps after, since the round did not split it. Its slew on the reported layout
 may come from such a route after the repair; this was not traced.
+
+The chain's first round with the split off
+------------------------------------------
+
+With commit cf0900e (split off, tree drivers sized before the global route) the first round ran again on full_19's
+routed database (runs/excerpts/full_19_eco_split_off.txt): 26 and 11 drivers sized, no net held, 276 setup and 947
+hold endpoints repaired, 1,822 cells new or changed and 2,662 nets to route again, and +5.1 ps setup and +10.0 ps
+hold on the repair's estimate, against 1,823 cells, 2,612 nets and the same slacks on full_18. Its detailed route was
+stopped by hand at the end of the session, so 5_4_eco.odb was not written, and the build folder keeps full_19's
+stages through detailed route.

@@ -594,7 +594,7 @@ until a run reaches global and detailed routing.
      - not read
    * - full_19 (record: full_19_eco_tree_split.rst)
      - commit b392965, every stage from synthesis with the flow of commit e782e31 (tree nets over 55 ps split in the first ECO round)
-     - first ECO round: 3 tree nets split, then the repair stopped 220 times on RSZ-0074 and the round was stopped by hand; no ECO route, fix, final or sign-off
+     - first ECO round: 3 tree nets split, then the repair stopped 220 times on RSZ-0074 and the round was stopped by hand; again with the split off (commit cf0900e): +5.1 ps and +10.0 ps on the repair's estimate, its route stopped by hand; no fix, final or sign-off
      - -84.2 ps routed (extracted parasitics), as full_18
      - not read
      - not read

@@ -43,8 +43,10 @@ full 42-bit add, with the same function (runs/full_18_end_flag_upper_bits.rst).
   e782e31 and repeats full_18's figures through detailed route. Its first ECO round split every tree net over 55 ps
   on the extracted parasitics (three nets), and its repair then stopped 220 times on nets without a complete global
   route (RSZ-0074), so the round was stopped by hand. The ECO route, fix stage, GDS and sign-off have not run on it.
-  The chain's first round now has the split off and sizes the tree drivers before its global route; a trial of that
-  order on full_19's routed database passed the first repair, and the round has not run to its end with it.
+  The chain's first round now has the split off and sizes the tree drivers before its global route. Run so on
+  full_19's routed database (commit cf0900e), it repaired to +5.1 ps setup and +10.0 ps hold on its estimate with
+  1,822 cells changed, as full_18's round did (runs/excerpts/full_19_eco_split_off.txt); its detailed route was
+  stopped by hand at the session's end, so 5_4_eco.odb was not written.
 - The chain to GDS runs one ECO round and then the fix stage, as for full_13 to full_15. The second ECO round
   (`make eco2`, outside the chain) leaves as routed the nets whose global route misses a pin (EST-0026), but on
   full_17 its first slew repair stopped on 66 further nets in turn and its setup repair on the driver of a held net,
