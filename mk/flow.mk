@@ -44,6 +44,7 @@ GRT_INPUTS = $(FLOW_TCL)/pre_global_route.tcl $(FLOW_TCL)/clock_split.tcl $(FLOW
 ROUTE_INPUTS =
 ECO_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco.tcl eco_route.tcl detours.tcl routing_layers.tcl)
 ECO2_INPUTS = $(ECO_INPUTS)
+TREE_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl tree_repair.tcl eco_route.tcl detours.tcl routing_layers.tcl)
 FIX_INPUTS = $(addprefix $(FLOW_TCL)/,eco_extract.tcl eco_fix.tcl detours.tcl)
 FINAL_INPUTS = $(FLOW_CONFIG)
 
@@ -75,7 +76,8 @@ GRT_HASH = $(call content_hash,$(GRT_INPUTS),$(CTS_HASH) $(call config_until,det
 ROUTE_HASH = $(call content_hash,$(ROUTE_INPUTS),$(GRT_HASH) $(call config_until,finishing))
 ECO_HASH = $(call content_hash,$(ECO_INPUTS),$(ROUTE_HASH) $(ECO_ROUND))
 ECO2_HASH = $(call content_hash,$(ECO2_INPUTS),$(ECO_HASH) $(ECO2_ROUND))
-FIX_HASH = $(call content_hash,$(FIX_INPUTS),$(ECO_HASH) $(ECO_FIX))
+TREE_HASH = $(call content_hash,$(TREE_INPUTS),$(ECO_HASH) $(TREE_ROUND))
+FIX_HASH = $(call content_hash,$(FIX_INPUTS),$(TREE_HASH) $(ECO_FIX))
 FINAL_HASH = $(call content_hash,$(FINAL_INPUTS),$(FIX_HASH))
 
 $(eval $(call stamp_rule,platform,$$(PLATFORM_HASH)))
@@ -87,11 +89,12 @@ $(eval $(call stamp_rule,grt,$$(GRT_HASH)))
 $(eval $(call stamp_rule,route,$$(ROUTE_HASH)))
 $(eval $(call stamp_rule,eco,$$(ECO_HASH)))
 $(eval $(call stamp_rule,eco2,$$(ECO2_HASH)))
+$(eval $(call stamp_rule,tree,$$(TREE_HASH)))
 $(eval $(call stamp_rule,fix,$$(FIX_HASH)))
 $(eval $(call stamp_rule,final,$$(FINAL_HASH)))
 
 .PHONY: FORCE platform synth outline floorplan place place-report place-repair place-image \
-	place-finish cts grt route eco eco2 fix final layout-image elapsed cts-report grt-report route-report final-report
+	place-finish cts grt route eco eco2 tree fix final layout-image elapsed cts-report grt-report route-report final-report
 
 SOURCES_TOML = $(FLOW_ROOT)/signoff/taiyi_rpc.sources.toml
 
@@ -153,6 +156,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 eco2: $(FLOW_RESULTS)/5_4_eco2.odb
+tree: $(FLOW_RESULTS)/5_4_tree.odb
 fix: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 
@@ -191,14 +195,20 @@ ECO_ROUND = ECO_INPUT=5_3_fillcell ECO_INPUT_SDC=5_1_grt.sdc ECO_NAME=5_4_eco EC
 ECO2_ROUND = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_4_eco2 ECO_DETOURS=1 SLEW_MARGIN=10 \
 	ECO_BUFFERING=1 ECO_SPLIT_SLEW=55
 
-# eco_round: stage name, round settings
-define eco_round
-	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract $(2)
-	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=$(1) $(2)
+# eco_route: stage name, round settings. the detailed route of a round's unrouted
+# database, run again up to three times when it stops on a pin without access point
+define eco_route
 	for attempt in 1 2 3 4; do \
 	    $(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt $(2) && break; \
 	    test $$attempt -lt 4 && test -f $(FLOW_RESULTS)/$(1)_retry || exit 1; \
 	done
+endef
+
+# eco_round: stage name, round settings
+define eco_round
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=$(1)_extract $(2)
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco.tcl RUN_LOG_NAME_STEM=$(1) $(2)
+	$(call eco_route,$(1),$(2))
 endef
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_STAMPS)/eco.hash $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -209,17 +219,29 @@ $(FLOW_RESULTS)/5_4_eco2.odb: $(FLOW_STAMPS)/eco2.hash $(FLOW_RESULTS)/5_4_eco.o
 	rm -f $(FLOW_RESULTS)/5_4_eco2*
 	$(call eco_round,5_4_eco2,$(ECO2_ROUND))
 
-# the fix stage times the eco's routed database on its extracted parasitics and swaps
+# the tree repair reads the clock tree on the extracted parasitics of the eco's routed
+# database, which is the last route of the tree's wires, splits every tree net with a
+# pin over TREE_REPAIR_SLEW by a clone of its driver (tree_repair.tcl), and routes
+# only the nets that it changed. the fix stage after it moves no cell and no wire.
+TREE_ROUND = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_4_tree TREE_REPAIR_SLEW=52
+
+$(FLOW_RESULTS)/5_4_tree.odb: $(FLOW_STAMPS)/tree.hash $(FLOW_RESULTS)/5_4_eco.odb
+	rm -f $(FLOW_RESULTS)/5_4_tree* $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_tree_extract $(TREE_ROUND)
+	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/tree_repair.tcl RUN_LOG_NAME_STEM=5_4_tree $(TREE_ROUND)
+	$(call eco_route,5_4_tree,$(TREE_ROUND))
+
+# the fix stage times the tree repair's routed database on its extracted parasitics and swaps
 # cells for their twins of another threshold voltage, which moves no cell and no wire:
 # tree drivers with a slow pin to the super-low one, clock buffers over early port
 # registers to the regular one and over late ones to the super-low one, cells on the
 # paths below the setup target to faster ones, and cells on the paths below the hold
 # target to slower ones.
-ECO_FIX = ECO_INPUT=5_4_eco ECO_INPUT_SDC=5_4_eco.sdc ECO_NAME=5_5_fix \
+ECO_FIX = ECO_INPUT=5_4_tree ECO_INPUT_SDC=5_4_tree.sdc ECO_NAME=5_5_fix \
 	ECO_FIX_CLOCK_SLEW=58 ECO_FIX_PORT_MARGIN=8 ECO_FIX_SETUP_TARGET=10 ECO_FIX_HOLD_FLOOR=0 ECO_FIX_HOLD_TARGET=6 \
 	ECO_FIX_STEPS=60
 
-$(FLOW_RESULTS)/5_5_fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_RESULTS)/5_4_eco.odb
+$(FLOW_RESULTS)/5_5_fix.odb: $(FLOW_STAMPS)/fix.hash $(FLOW_RESULTS)/5_4_tree.odb
 	rm -f $(FLOW_RESULTS)/5_5_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_fix_extract $(ECO_FIX)
 	$(ORFS_STAGE) run RUN_SCRIPT=$(FLOW_TCL)/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix $(ECO_FIX)

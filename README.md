@@ -47,7 +47,8 @@ full 42-bit add, with the same function (runs/full_18_end_flag_upper_bits.rst).
   full_19's routed database (commit cf0900e), it repaired to +5.1 ps setup and +10.0 ps hold on its estimate with
   1,822 cells changed, as full_18's round did (runs/excerpts/full_19_eco_split_off.txt); its detailed route was
   stopped by hand at the session's end, so 5_4_eco.odb was not written.
-- The chain to GDS runs one ECO round and then the fix stage, as for full_13 to full_15. The second ECO round
+- The chain to GDS runs one ECO round, the tree repair (flow/taiyi_rpc/tree_repair.tcl) and the fix stage; full_13
+  to full_15 ran without the tree repair. The second ECO round
   (`make eco2`, outside the chain) leaves as routed the nets whose global route misses a pin (EST-0026), but on
   full_17 its first slew repair stopped on 66 further nets in turn and its setup repair on the driver of a held net,
   so it has not yet run to its end.
@@ -178,7 +179,7 @@ into build/ at build time.
 | `make bench-48` | the snoop runs of the line-space ends case at `NUM_STREAMS` = 48 (in CI), about a minute |
 | `make model` | the Murphi protocol models (outside CI), about 12 minutes on 4 threads |
 | `make place` | synthesis, floorplan, scan swap, global placement and scan stitch |
-| `make cts`, `make grt`, `make route`, `make eco`, `make fix`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database (sizing, threshold voltage and pin swaps, delay cells for hold, slow tree drivers), the threshold-voltage swaps on the ECO's database, and fill, GDS and extraction, each from the database before it |
+| `make cts`, `make grt`, `make route`, `make eco`, `make tree`, `make fix`, `make final` | the clock tree, global route, detailed route and fill cells, the ECO on the routed database (sizing, threshold voltage and pin swaps, delay cells for hold, slow tree drivers), the tree repair on the ECO's routed database (every tree net over 52 ps on its extracted parasitics split by a clone of its driver, and only those nets routed again), the threshold-voltage swaps on the tree repair's database, and fill, GDS and extraction, each from the database before it |
 | `make eco2` | outside the chain to GDS: a second ECO round on the ECO's routed database, with buffering, tree-net splits and the detoured nets routed again; it does not yet run to its end (runs/full_17_rebuild_second_round.rst) |
 | `make signoff` | the flow to GDS from the checkout, then `signoff run` in both modes at every corner and the own checks, with one summary (outside CI; 4 hours 8 minutes from an empty build folder on full_14, with one ECO round; see the known weaknesses for full_15) |
 | `make handoff` | GDS, DEF, netlist, SPEF, SDC, a timing model per corner and the abstract with the top's M7 tracks open |
