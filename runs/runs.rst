@@ -603,3 +603,14 @@ until a run reaches global and detailed routing.
      - 0 after detailed route
      - not read
      - not read
+   * - full_20 (record: full_20_tree_repair.rst)
+     - commit b392965, full_19's routed database taken to GDS by the chain of commit eda9166 (ECO round, tree repair, fix stage)
+     - GDS; `signoff run --only slack,clocks,electrical` (electrical passed, slack passed but for its pending row, clocks failed on clk_core port skew, 70.8 ps against 58.8 ps) and the own clock slew check (passed, 51.0 ps at worst); the whole sign-off not run
+     - +10.2 ps at SS in func (sign-off's slack check reports)
+     - not read
+     - not read
+     - +1.4 ps at FF in func and shift
+     - 0 (1,143,020 um, full_19)
+     - 0 after detailed route, the ECO round and the tree repair
+     - not read
+     - not read

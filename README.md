@@ -15,7 +15,7 @@ mirrored as a ninth column with their pins east, the history macro in the south-
 eight bump columns. The channel of slice 3, the fourth from the west, is kept free of cells by a soft placement
 blockage during global placement. runs/taiyi_rpc_full_13_routed.png is the routed block of full_13, which full_14
 rebuilt with the same DEF, runs/taiyi_rpc_full_15_routed.png that of full_15, and runs/taiyi_rpc_full_18_routed.png
-that of full_18 before its ECO.
+that of full_18 before its ECO, and runs/taiyi_rpc_full_20_routed.png that of full_20.
 
 ## Status
 
@@ -26,13 +26,18 @@ e259258, lets a window wrap there, and a get after a snoop of such a line can re
 takes the stream table's end flag from next-issue's upper bits and a 9-bit add, in place of the carry out of the
 full 42-bit add, with the same function (runs/full_18_end_flag_upper_bits.rst).
 
-- Layout of this RTL: full_18, built from synthesis on 8 threads, is routed with 0 violations and reads -84.2 ps
-  setup and -81.6 ps hold on extracted parasitics. Its first ECO round repaired to +5.1 ps setup and +10.0 ps hold
-  on its estimate, and its detailed route was stopped by hand in its second attempt. The fix stage,
-  GDS and sign-off have not run on it.
+- Newest layout of this RTL: full_20 (runs/full_20_tree_repair.rst), full_19's routed database taken through the
+  chain of commit eda9166 to GDS on 8 threads: the first ECO round, the new tree repair (9 slow tree nets split by a
+  clone of their driver after the round's route, the worst the gated leaf of `u_ort.g_entry[24]` at 73.4 ps and
+  that of the reported `u_ort.g_entry[28]` at 68.7 ps), the fix stage and the final stage. Only the sign-off
+  checks `slack`, `clocks` and `electrical` (`signoff run --only`; its last line reads SIGNOFF FAIL, below) and the own clock slew
+  check have been run on it, at commit eda9166; the whole `signoff run`, the other own checks and the hand-off
+  views have not. `electrical` passed, so none of the reported clock slew items is over;
+  `slack` passed (+10.2 ps setup, +1.4 ps hold) but for its pending row; `clocks` missed the port skew bound only:
+  90 of 1,227 port registers of clk_core up to 70.8 ps from the mean arrival at SS in func (at most 58.8 ps).
 - Last layout of the rule's RTL to finish: full_15 (runs/full_15_line_space_ends.rst), on the RTL of commit 1862a2a
   with the full 42-bit carry. `signoff run` ended `SIGNOFF FAIL` on setup, hold and clock slew, with the 26 other
-  checks passed, and its three misses stand in signoff/pending. full_17 rebuilt it in a new build folder with the
+  checks passed. full_17 rebuilt it in a new build folder with the
   same figures through the first ECO round (runs/full_17_rebuild_second_round.rst).
 - Last layout signed off: full_13, built on the RTL of commit e259258 and rebuilt from an empty build folder, with
   the same netlist, DEF and SDC, as full_14 (runs/full_14_clean_rebuild.rst): `SIGNOFF PASS` in both modes at every
@@ -40,13 +45,9 @@ full 42-bit add, with the same function (runs/full_18_end_flag_upper_bits.rst).
 - Hand-off views (`make handoff`): written from full_13's final database on commit f0b14a3, that is, of the RTL
   without the rule. No views of the rule's RTL have been written.
 - full_19 (runs/full_19_eco_tree_split.rst) rebuilt this RTL from an empty build folder with the flow of commit
-  e782e31 and repeats full_18's figures through detailed route. Its first ECO round split every tree net over 55 ps
-  on the extracted parasitics (three nets), and its repair then stopped 220 times on nets without a complete global
-  route (RSZ-0074), so the round was stopped by hand. The ECO route, fix stage, GDS and sign-off have not run on it.
-  The chain's first round now has the split off and sizes the tree drivers before its global route. Run so on
-  full_19's routed database (commit cf0900e), it repaired to +5.1 ps setup and +10.0 ps hold on its estimate with
-  1,822 cells changed, as full_18's round did (runs/excerpts/full_19_eco_split_off.txt); its detailed route was
-  stopped by hand at the session's end, so 5_4_eco.odb was not written.
+  e782e31 and repeats full_18's figures through detailed route; its first ECO round with the split of slow tree
+  nets (`ECO_SPLIT_SLEW`) stopped in its repair on nets without a complete global route (RSZ-0074). full_20 reuses
+  its build folder.
 - The chain to GDS runs one ECO round, the tree repair (flow/taiyi_rpc/tree_repair.tcl) and the fix stage; full_13
   to full_15 ran without the tree repair. The second ECO round
   (`make eco2`, outside the chain) leaves as routed the nets whose global route misses a pin (EST-0026), but on
@@ -59,44 +60,43 @@ the survivor that `make formal` proves equivalent, 713 of 713 lines and 326 of 3
 seven tasks as expected), and the floorplan check and early sign-off run on full_18's placed database. `make ci` in a
 clean clone last passed on commit 326e757 (60 minutes).
 
-| Target | Limit | full_15, RTL of commit 1862a2a (not signed off) | full_13 and full_14, commit e259258 (signed off) |
-|---|---|---|---|
-| verdict of `signoff run`, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: slack and clocks failed, 26 passed (runs/excerpts/full_15_signoff.txt) | SIGNOFF PASS, 27 passed (runs/excerpts/full_13_signoff.txt, full_14_clean_signoff.txt) |
-| setup, extracted | 0 | -43.6 ps at SS in func, 28 of 40,065 endpoints, the worst from `u_stream_table.valid[4]` to `g_entry[19].low_q[4]` | +10.0 ps at SS in func |
-| hold, extracted | 0 | -3.7 ps at FF in func and shift, 1 endpoint (`u_fill.g_bank[1].g_entry[0].data_q[24]` to the line buffer's `wd_in[24]`) | +5.9 ps at FF, +23.2 ps at SS |
-| clock slew at every tree pin | 60 ps | 82.5 ps at TT (sign-off), 84.1 ps at FF and SS (scripts/check_clock_slew.sh), at `u_ort.g_entry[27].word[30]/CLK` on one gated leaf, 11 to 14 pins over | 54.9 ps at TT, 56.6 ps at SS, 55.7 ps at FF |
-| slew and capacitance at every pin | Liberty and SDC limits | none over; worst data slew 311.9 ps against 320 ps | none over; worst data slew 288.6 ps |
-| port registers against the mean clock arrival | 58.8 ps on clk_core, 83.4 ps on clk_snp | 50.8 ps on clk_core; clk_snp passes (figure not kept) | 50.3 ps on clk_core, 44.9 ps on clk_snp |
-| hit and fill bytes per cycle, sustained | at least 64 each | 64 and 64 | 64 and 64 |
-| hit latency, uncontended | at most 7 cycles | 5 | 5 |
-| coverage, lines and branches | 90% | 711 of 711 lines, 324 of 325 branches | 706 of 706 lines, 325 of 326 branches |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal`) | 30 of 30, 19 of 20 (the same survivor) |
-| global route overflow | 0 | 0, 1,251,041 um | 0, 1,150,560 um |
-| detailed route violations | 0 | 0 | 0 |
-| starting utilization | 46% | 46.47% | 46.29% |
-| SLVT share of cells | at most 28% | 1.49% (1,900 of 127,937) | 1.13% (1,388 of 123,126) |
-| static IR drop per rail | at most 3% | 1.96% VDD, 1.63% VSS | 1.97% VDD, 1.64% VSS |
-| power at TT | no limit | 69.2 mW | 68.9 mW (runs/signoff.csv) |
-| DRC of the kit's deck, LVS, routing rules | clean | pass | pass |
-| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | 0 and 0 | 0 and 0 |
-| scan shift through every chain, four-state control outputs after reset | pass | 19,178 flops in 8 chains; no unknown control output | 19,151 flops in 8 chains; no unknown control output |
+| Target | Limit | full_20, RTL of commit b392965 (not signed off) | full_15, RTL of commit 1862a2a (not signed off) | full_13 and full_14, commit e259258 (signed off) |
+|---|---|---|---|---|
+| verdict of `signoff run`, both modes, every corner | SIGNOFF PASS | whole run not made; `--only slack,clocks,electrical`: electrical passed, slack passed but for its pending row, clocks failed on port skew (runs/excerpts/full_20_signoff_timing.txt) | SIGNOFF FAIL: slack and clocks failed, 26 passed (runs/excerpts/full_15_signoff.txt) | SIGNOFF PASS, 27 passed (runs/excerpts/full_13_signoff.txt, full_14_clean_signoff.txt) |
+| setup, extracted | 0 | +10.2 ps at SS in func | -43.6 ps at SS in func, 28 of 40,065 endpoints, the worst from `u_stream_table.valid[4]` to `g_entry[19].low_q[4]` | +10.0 ps at SS in func |
+| hold, extracted | 0 | +1.4 ps at FF in func and shift | -3.7 ps at FF in func and shift, 1 endpoint (`u_fill.g_bank[1].g_entry[0].data_q[24]` to the line buffer's `wd_in[24]`) | +5.9 ps at FF, +23.2 ps at SS |
+| clock slew at every tree pin | 60 ps | none over in sign-off's electrical check; 51.0 ps at SS at `macro_clock_buffer_10/Y`, 45.8 ps at TT and 46.1 ps at FF (scripts/check_clock_slew.sh) | 82.5 ps at TT (sign-off), 84.1 ps at FF and SS (scripts/check_clock_slew.sh), at `u_ort.g_entry[27].word[30]/CLK` on one gated leaf, 11 to 14 pins over | 54.9 ps at TT, 56.6 ps at SS, 55.7 ps at FF |
+| slew and capacitance at every pin | Liberty and SDC limits | none over (electrical, 13 of 13 items); worst figures not read | none over; worst data slew 311.9 ps against 320 ps | none over; worst data slew 288.6 ps |
+| port registers against the mean clock arrival | 58.8 ps on clk_core, 83.4 ps on clk_snp | 70.8 ps on clk_core at SS in func, 90 of 1,227 port registers over; clk_snp passes | 50.8 ps on clk_core; clk_snp passes (figure not kept) | 50.3 ps on clk_core, 44.9 ps on clk_snp |
+| hit and fill bytes per cycle, sustained | at least 64 each | not run on this layout | 64 and 64 | 64 and 64 |
+| hit latency, uncontended | at most 7 cycles | not run on this layout | 5 | 5 |
+| coverage, lines and branches | 90% | 713 of 713 lines, 326 of 327 branches (the RTL's `make ci-signoff`) | 711 of 711 lines, 324 of 325 branches | 706 of 706 lines, 325 of 326 branches |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 (the RTL's `make ci-signoff`; the same survivor) | 30 of 30, 19 of 20 (the survivor is proved equivalent by `make formal`) | 30 of 30, 19 of 20 (the same survivor) |
+| global route overflow | 0 | 0, 1,143,020 um (full_19) | 0, 1,251,041 um | 0, 1,150,560 um |
+| detailed route violations | 0 | 0 after detailed route, the ECO round and the tree repair | 0 | 0 |
+| starting utilization | 46% | not read | 46.47% | 46.29% |
+| SLVT share of cells | at most 28% | not run | 1.49% (1,900 of 127,937) | 1.13% (1,388 of 123,126) |
+| static IR drop per rail | at most 3% | not run | 1.96% VDD, 1.63% VSS | 1.97% VDD, 1.64% VSS |
+| power at TT | no limit | not run | 69.2 mW | 68.9 mW (runs/signoff.csv) |
+| DRC of the kit's deck, LVS, routing rules | clean | not run | pass | pass |
+| GDS shapes on V7, M8, V8, M9 and on the top's M7 tracks | 0 | not run | 0 and 0 | 0 and 0 |
+| scan shift through every chain, four-state control outputs after reset | pass | not run | 19,178 flops in 8 chains; no unknown control output | 19,151 flops in 8 chains; no unknown control output |
 
 The figures of full_15 come from its `make signoff SIGNOFF_RECORD=--record`, whose figures are kept as
 runs/excerpts/full_15_signoff_figures.csv; runs/signoff.csv keeps full_14's signed-off figures. The figures of full_13
 and full_14 come from their `make signoff` runs (runs/full_13_jump_rule.rst, runs/full_14_clean_rebuild.rst).
 
 Open:
-- The clock slew of the outstanding-read leaves (Known issues). eco.tcl can split the slow tree nets by position
-  (`ECO_SPLIT_SLEW`), but with three nets split on full_19 the first round's repair stopped on 220 nets in turn
-  without a complete global route (RSZ-0074) and did not finish, and neither legalizing the new buffers nor holding
-  the nets of the moved loads removed the stops in trials (runs/full_19_eco_tree_split.rst). The chain's first round
-  has the split off; `make eco2` has it at 55 ps.
-- Sign-off of this RTL. full_18 has its first ECO round's repair at +5.1 ps and +10.0 ps on the estimate; its
-  route, the fix stage, `make signoff` and the hand-off views are to follow. full_15, on the RTL with the full carry,
-  missed setup by 43.6 ps on 28 endpoints in the stream table's window logic, hold by 3.7 ps on one line buffer write
-  data input, and the clock slew limit on one gated leaf of the outstanding-read table, whose BUFx24 at SLVT drives
-  19 flops through 14.7 fF of wire (runs/full_16_second_round.rst). These stand in signoff/pending until a layout of
-  this RTL is signed off.
+- Sign-off of this RTL. full_20 has passed sign-off's `slack` and `electrical` checks and the own clock slew check;
+  its `clocks` check misses the port skew bound of clk_core: 90 of 1,227
+  port registers, the worst `u_get_front.request_id[5]` at 70.8 ps from the mean arrival at SS in func (at most
+  58.8 ps). The fix stage had no clock buffer left to swap over them, and which leaves set the late side was not
+  traced. The whole `signoff run`, the other own checks (scan shift, four-state simulation, SLVT share,
+  utilization, layers) and the hand-off views have not run on it. signoff/pending holds the port skew miss with
+  full_20's figure; full_15's setup, hold and clock slew misses are gone from it, since full_20 passes those checks.
+- The tree repair's route takes away the wires of a cell whose pin has no access point (DRT-1231), clock leaf
+  included, after the tree was read: on full_20 it did so once, on a stream table flop. Such a leaf is read next at
+  the fix stage, which can only swap its driver's threshold voltage (it found no tree net over 58 ps on full_20).
 - The second ECO round does not run to its end (full_17).
 - The margins of the signed-off layout are small: setup +10.0 ps and clk_core port skew 50.3 ps against 58.8 ps,
   both at the fix stage's targets, and hold +5.9 ps at FF on an input path of the completion link.
@@ -108,20 +108,16 @@ Open:
   because the stream table's per-stream adders and window comparators are larger than planned.
 
 Known issues:
-- Clock slew on the gated leaves of the outstanding-read table, on the layout of commit 8c5d90d built from a clean
-  checkout (reported with these names and figures; that layout was not read here, and no layout of the present
-  flow has reached GDS):
-  `taiyi_rpc:electrical:slew/func/SS` 7 pins over, worst `u_ort.g_entry[28].word[41]$_DFF_P_/CLK` 68.38 ps (at most
-  60 ps); `taiyi_rpc:electrical:slew/func/TT` 5 pins over, worst the same pin at 66.67 ps;
-  `taiyi_rpc:electrical:slew/func/FF` 5 pins over, 67.39 ps; `taiyi_rpc:electrical:slew/shift/SS` 7 pins over,
-  68.38 ps; and two further `taiyi_rpc:electrical` items, not named in the report. The limit is the constraints'
-  `set_max_transition 60 -clock_path`. The chain's first ECO round does not split tree nets (Open), so its
-  layouts are expected to miss in the same way.
+- Clock slew on the gated leaves of the outstanding-read table, reported on the layout of commit 8c5d90d built from
+  a clean checkout (that layout was not read here): `taiyi_rpc:electrical:slew/func/SS` 7 pins over, worst
+  `u_ort.g_entry[28].word[41]$_DFF_P_/CLK` 68.38 ps (at most 60 ps); `taiyi_rpc:electrical:slew/func/TT` 5 pins
+  over, worst the same pin at 66.67 ps; `taiyi_rpc:electrical:slew/func/FF` 5 pins over, 67.39 ps;
+  `taiyi_rpc:electrical:slew/shift/SS` 7 pins over, 68.38 ps; and two further `taiyi_rpc:electrical` items, not
+  named in the report. The limit is the constraints' `set_max_transition 60 -clock_path`. On full_20, with the tree
+  repair, sign-off's `electrical` check passes all 13 items in both modes at every corner, and
+  scripts/check_clock_slew.sh reads 51.0 ps at worst; the whole `signoff run` has not yet been made on it (Open).
 
 Known weaknesses:
-- The ECO round's split reads the routed database before the round's own route. A leaf whose wires the round takes
-  away, because one of its flops changed, is routed again after the split and is read next at the fix stage, which
-  can only swap its driver's threshold voltage.
 - The sign-off bench may not override a parameter of the design, so `make bench-48` builds the testbench on a copy of
   the top whose `NUM_STREAMS` default is 48. Its snoop wrap run gives the same counts at 48 streams as at 24. The
   ends case fills the table in each of its runs, since it runs a stream to each end of the line space in every entry
@@ -147,7 +143,9 @@ Known weaknesses:
 - scan_en reaches its 19,309 pins only through a buffer tree that the flow builds with the case analysis lifted.
 - A flow from an empty build folder is long: synthesis to detailed route took about 3 hours on full_17 and
   2 hours 30 minutes on full_18 (the tree stage's repair 73 and 46 minutes of it), the first ECO round about 70 minutes,
-  and `signoff run` took about 77 minutes on full_15. The build folder keeps every stage's database, and `make`
+  and `signoff run` took about 77 minutes on full_15. On full_20 the first ECO round took 3 hours 14 minutes (three
+  detailed routes, two stopped on DRT-1231) and the tree repair 1 hour 15 minutes (two detailed routes of its 27
+  and 32 nets, most of each in pin access and the first pass over the block). The build folder keeps every stage's database, and `make`
   resumes at the first stage whose inputs changed.
 
 Closed: the specification, interface and integration notes and the review table; the Murphi models (`make model`,
@@ -172,7 +170,7 @@ into build/ at build time.
 ## Commands
 
 | Command | What it does |
-|---|---|
+|---|---|---|---|---|
 | `.ci/run` | the CI test: `make ci` with an empty HOME |
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage; `make bench-48`; the flow through global placement; `signoff run --early` on the placed database; the floorplan and scan check |
 | `make bench` | lock, design and bench only, about a minute |
@@ -189,7 +187,7 @@ into build/ at build time.
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|---|---|
 | rtl/ | the RTL, one module per file, and the macro models in rtl/macros/ |
 | model/, tb/ | the reference model and the testbench |
 | protocol/ | the Murphi models |
